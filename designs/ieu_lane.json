@@ -54,7 +54,8 @@
       "+test=alu",
       "+test=random",
       "+test=queue_fill",
-      "+test=select_order"
+      "+test=select_order",
+      "+test=late_paths"
     ]
   },
   "spec": "doc/specification.rst",

@@ -46,6 +46,9 @@ Runs
      - every entry of every lane filled and woken from each of the ten tag sources with every tag bit at both values
    * - ``select_order``
      - many ready ops competing in every lane, so that oldest-first order is checked across all entry pairs
+   * - ``late_paths``
+     - every entry of every lane selected one cycle after a near wakeup and in the cycle of a far one, on both
+       operands, so that each takes the late bypass both ways
 
 Results
 -------

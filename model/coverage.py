@@ -29,6 +29,7 @@ class QueueMonitor:
         self.older = [[0] * depth for _ in range(LANES)]
         self.turned = [[0] * depth for _ in range(LANES)]
         self.turns = set()
+        self.late = set()
 
     def index(self, lane, entry):
         return self.slots[lane].get(entry)
@@ -69,6 +70,12 @@ class QueueMonitor:
                 raise AssertionError("cycle %d: lane %d selected entry %d over an older one" % (cycle, lane, chosen))
             if is_branch(selected[0].op.opcode):
                 self.branches.add((lane, chosen))
+            # an operand taken from the late bypass: woken by a near tag in the cycle before its selection, or by a
+            # far tag or a load announcement in the cycle of its selection
+            for operand, path in enumerate(selected[0].paths):
+                if path == "bypass":
+                    near = selected[0].sources[operand].kind in ("own", "a", "b")
+                    self.late.add((lane, chosen, operand, "near" if near else "far"))
             if len(eligible) > 1:
                 self.pairs.add((lane, chosen, slots[eligible[1]]))
             for entry in old:
@@ -145,6 +152,14 @@ class QueueMonitor:
 
     def turn_figure(self, lanes=range(LANES)):
         return sum(1 for item in self.turns if item[0] in lanes), self.ordered_total(lanes)
+
+    def late_missing(self, kinds=("near", "far"), lanes=range(LANES)):
+        return [(lane, entry, operand, kind) for lane in lanes for entry in range(self.depth) for operand in (0, 1)
+                for kind in kinds if (lane, entry, operand, kind) not in self.late]
+
+    def late_figure(self, lanes=range(LANES)):
+        reached = sum(1 for item in self.late if item[0] in lanes)
+        return reached, len(lanes) * self.depth * 2 * 2
 
     def branch_figure(self, lanes=range(LANES)):
         return sum(1 for item in self.branches if item[0] in lanes), len(lanes) * self.depth

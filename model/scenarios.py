@@ -1370,6 +1370,87 @@ def select_order(seed, iq_depth):
     return env
 
 
+# 13 late_paths
+
+def late_round(env, monitor, targets, near_operand):
+    """One round: in each lane, the op in the target entry is woken by its own lane's producer on one operand and by
+    a load announced one cycle later on the other, so that it is selected in the cycle after the near tag and takes
+    both operands from the late bypass."""
+    rng = env.random
+    gate = env.load()
+    late = env.load()
+    block = env.load()
+    plans = {}
+    for lane, target in targets.items():
+        plan = []
+        if target == 0:
+            # a ready op takes entry 0 and leaves it before the target arrives
+            plan.append(("filler", None))
+        plan.append(("producer", None))
+        plan.extend(("blocker", None) for _ in range(max(0, target - 1)))
+        plan.append(("target", None))
+        plans[lane] = plan
+    producers = {}
+    targets_sent = {}
+    position = {lane: 0 for lane in targets}
+    waited = {lane: 0 for lane in targets}
+    while any(position[lane] < len(plans[lane]) for lane in targets):
+        for lane in targets:
+            if position[lane] >= len(plans[lane]) or not env.can_dispatch(lane):
+                continue
+            kind = plans[lane][position[lane]][0]
+            if kind == "target" and targets[lane] == 0 and waited[lane] < 4:
+                waited[lane] += 1
+                continue
+            if kind == "filler":
+                env.op(lane, random_alu_opcode(rng), (None, None))
+            elif kind == "producer":
+                producers[lane] = env.op(lane, alu_opcode(rng.choice(REGISTER_FUNCTIONS)), (gate.tag, None))
+            elif kind == "blocker":
+                env.op(lane, alu_opcode(rng.choice(REGISTER_FUNCTIONS)), (block.tag, None))
+            else:
+                sources = [late.tag, late.tag]
+                sources[near_operand] = producers[lane].dst_tag
+                function = rng.choice(REGISTER_FUNCTIONS)
+                targets_sent[lane] = env.op(lane, alu_opcode(function, False, function in WORD_FUNCTIONS
+                                                             and rng.random() < 0.3), tuple(sources))
+            position[lane] += 1
+        env.tick()
+    env.run(3)
+    for lane, op in targets_sent.items():
+        if monitor.index(lane, op.entry) != targets[lane]:
+            raise ModelError("late_paths: lane %d target in entry %s, not %d"
+                             % (lane, monitor.index(lane, op.entry), targets[lane]))
+    # the producers are selected two cycles after the gate's announcement, their tags reach the lanes' comparators
+    # two cycles later, and the second load's announcement one cycle after that
+    env.announce(gate, 0)
+    env.run(3)
+    env.announce(late, 1)
+    env.run(5)
+    for lane, op in targets_sent.items():
+        if op.entry.select != late.announced + 2:
+            raise ModelError("late_paths: lane %d target selected in cycle %s, not %d"
+                             % (lane, op.entry.select, late.announced + 2))
+    env.announce(block, 0)
+    env.drain()
+
+
+def late_paths(seed, iq_depth):
+    env = new_env("late_paths", seed, iq_depth)
+    monitor = QueueMonitor(iq_depth)
+    env.monitors.append(monitor)
+    # every entry of every lane with the near tag on either operand; lanes take entries a quarter of the queue
+    # apart, so that one round stays within the ROB
+    for round_index in range(2 * iq_depth):
+        targets = {lane: (round_index // 2 + lane * max(1, iq_depth // 8)) % iq_depth for lane in range(LANES)}
+        late_round(env, monitor, targets, round_index % 2)
+    env.notes.append("late bypass entries %.1f%%" % percent(monitor.late_figure()))
+    missing = monitor.late_missing()
+    if missing:
+        raise ModelError("late_paths: %d late-bypass entries not reached, first %s" % (len(missing), missing[:4]))
+    return env
+
+
 RUNS = {
     "workload": workload,
     "chains": chains,
@@ -1383,4 +1464,5 @@ RUNS = {
     "random": random_mix,
     "queue_fill": queue_fill,
     "select_order": select_order,
+    "late_paths": late_paths,
 }
