@@ -53,8 +53,7 @@
       "+test=alu",
       "+test=random",
       "+test=queue_fill",
-      "+test=select_order",
-      "+test=late_paths"
+      "+test=select_order"
     ]
   },
   "spec": "doc/specification.rst",

@@ -43,12 +43,11 @@ Runs
    * - ``random``
      - a random mix of all of the above
    * - ``queue_fill``
-     - every entry of every lane filled and woken from each of the ten tag sources with every tag bit at both values
+     - every entry of every lane filled and woken from each of the ten tag sources with every tag bit at both values;
+       then every entry of every lane selected one cycle after a near wakeup and in the cycle of a far one, on both
+       operands, so that each takes the late bypass both ways
    * - ``select_order``
      - many ready ops competing in every lane, so that oldest-first order is checked across all entry pairs
-   * - ``late_paths``
-     - every entry of every lane selected one cycle after a near wakeup and in the cycle of a far one, on both
-       operands, so that each takes the late bypass both ways
 
 Results
 -------
@@ -71,8 +70,19 @@ The figures below come from the lane's whole sign-off run on commit ad2c3dc (lan
    * - gate-level runs on the synthesized and routed netlists
      - every run passes from three random starts and from all ones
 
-Mutants that survive change only ALU function code 15, which rename never sends, or a clock-gate enable, which is
-not visible at the ports.
+Mutants that survive, as the sign-off's runs list them, and why no test of the ports can catch them:
+
+* A test enable of the lane's clock gate held at 1 (lane draw), or the queue's credit term of the lane's busy
+  signal held at 1 (cluster draw). Either keeps the lane clocked while it is idle, which changes its power and
+  none of its outputs.
+* An entry that takes a ready operand's bypass path from a tag match (lane draw, entry 22). A ready operand sees
+  its tag again only if the tag is reused while the op that reads it waits, which rename never does (:doc:`interface`,
+  Contracts of the neighbours).
+* The ALU's arithmetic right shift decoded with bit 3 of the function code held at 0 (cluster draw). It changes only
+  function code 15, which rename never sends.
+
+The second part of the ``queue_fill`` run was added when the lane draw left alive a mutant that stops a near hit
+from setting an entry's late bit; it is caught now.
 
 The project's own checks of the assembled cluster (threshold-voltage share, scan shift through every chain, the
 four-state reset simulation, flat timing and the bump-fed IR report) are described in :doc:`ir` and run by

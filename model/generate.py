@@ -11,7 +11,7 @@ from scenarios import RUNS  # noqa: E402
 
 SEEDS = {"workload": 11, "chains": 12, "wakeup_window": 13, "reset": 14, "flush": 15, "redirect": 16,
          "throttle": 17, "config": 18, "alu": 19, "random": 20,
-         "queue_fill": 21, "select_order": 22, "late_paths": 23}
+         "queue_fill": 21, "select_order": 22}
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 

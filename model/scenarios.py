@@ -1186,6 +1186,7 @@ def queue_fill(seed, iq_depth):
     missing = [item for item in monitor.wake_missing() if item[1] > 0]
     if missing:
         raise ModelError("queue_fill: %d entry wakeups not reached, first %s" % (len(missing), missing[:4]))
+    late_paths(env, monitor, iq_depth)
     return env
 
 
@@ -1370,7 +1371,7 @@ def select_order(seed, iq_depth):
     return env
 
 
-# 13 late_paths
+# queue_fill, second part: the late bypass in every entry
 
 def late_round(env, monitor, targets, near_operand):
     """One round: in each lane, the op in the target entry is woken by its own lane's producer on one operand and by
@@ -1419,7 +1420,7 @@ def late_round(env, monitor, targets, near_operand):
     env.run(3)
     for lane, op in targets_sent.items():
         if monitor.index(lane, op.entry) != targets[lane]:
-            raise ModelError("late_paths: lane %d target in entry %s, not %d"
+            raise ModelError("queue_fill: lane %d target in entry %s, not %d"
                              % (lane, monitor.index(lane, op.entry), targets[lane]))
     # the producers are selected two cycles after the gate's announcement, their tags reach the lanes' comparators
     # two cycles later, and the second load's announcement one cycle after that
@@ -1429,26 +1430,22 @@ def late_round(env, monitor, targets, near_operand):
     env.run(5)
     for lane, op in targets_sent.items():
         if op.entry.select != late.announced + 2:
-            raise ModelError("late_paths: lane %d target selected in cycle %s, not %d"
+            raise ModelError("queue_fill: lane %d target selected in cycle %s, not %d"
                              % (lane, op.entry.select, late.announced + 2))
     env.announce(block, 0)
     env.drain()
 
 
-def late_paths(seed, iq_depth):
-    env = new_env("late_paths", seed, iq_depth)
-    monitor = QueueMonitor(iq_depth)
-    env.monitors.append(monitor)
-    # every entry of every lane with the near tag on either operand; lanes take entries a quarter of the queue
-    # apart, so that one round stays within the ROB
+def late_paths(env, monitor, iq_depth):
+    """Every entry of every lane with the near tag on either operand; lanes take entries a quarter of the queue
+    apart, so that one round stays within the ROB."""
     for round_index in range(2 * iq_depth):
         targets = {lane: (round_index // 2 + lane * max(1, iq_depth // 8)) % iq_depth for lane in range(LANES)}
         late_round(env, monitor, targets, round_index % 2)
     env.notes.append("late bypass entries %.1f%%" % percent(monitor.late_figure()))
     missing = monitor.late_missing()
     if missing:
-        raise ModelError("late_paths: %d late-bypass entries not reached, first %s" % (len(missing), missing[:4]))
-    return env
+        raise ModelError("queue_fill: %d late-bypass entries not reached, first %s" % (len(missing), missing[:4]))
 
 
 RUNS = {
@@ -1464,5 +1461,4 @@ RUNS = {
     "random": random_mix,
     "queue_fill": queue_fill,
     "select_order": select_order,
-    "late_paths": late_paths,
 }
