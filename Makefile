@@ -170,7 +170,7 @@ check:
 # every level from a clean checkout to GDS, the sign-off of each and the project's own checks
 .PHONY: signoff
 signoff:
-	@failed=""; for target in signoff-lane signoff-top own-checks; do \
+	@failed=""; for target in signoff-lane views-lane signoff-top own-checks; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi

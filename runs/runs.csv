@@ -20,3 +20,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 019-top-first-signoff,2026-12-20,ieu,signoff (full),-4.9,,,0,0,,,bb84881
 020-top-second-signoff,2026-12-20,ieu,signoff (full),24.9,0,-3.5,0,0,,43565,bb84881
 021-top-grid-and-enable,2026-12-20,ieu,signoff (full),9.4,0,5.1,0,0,5608,42806,uncommitted
+022-rebuild-and-extraction,2026-12-20,ieu_lane,signoff (full),37.4,0,6.5,0,0,3408,22494,uncommitted
+022-rebuild-and-extraction,2026-12-20,ieu,signoff (full),-1.0,-1.0,8.3,0,0,5664,44336,uncommitted
+023-eco-patches,2026-12-20,ieu,ECO trials (route and ECO),8.9,,5.9,0,,,,uncommitted

@@ -14,7 +14,15 @@ foreach {corner process lane} [list slow SS $::env(LANE_LIB) fast FF $::env(LANE
     lappend libraries($corner) $lane
     foreach file $libraries($corner) { read_liberty $file }
 }
-read_db $build/5_route.odb
+# the rounds start from the routed top; the finish reads the best round's database
+set finish [expr {[info exists ::env(ECO_FINISH)] && $::env(ECO_FINISH)}]
+if {$finish} {
+    set file [open $build/6_eco.best]
+    read_db [string trim [read $file]]
+    close $file
+} else {
+    read_db $build/5_route.odb
+}
 
 # both modes at both corners on the routed wires
 set ::clock_tree_built 1
@@ -36,22 +44,33 @@ set fillers [concat {*}[lmap vt {L SL} {
 }]]
 
 # the database and DEF are written before extraction, which drops the router's patches
-# Timing is read from the written SPEF: the extraction held in the session leaves the trunk's long wires at
-# a third of their delay, and the routed top then reads 75 ps too good in setup. The mean clock arrival is taken
-# again on the extracted wires, and the loads need the parasitics once more after it.
+# Timing is read from a written SPEF: the extraction held in the session leaves the trunk's long wires at a third
+# of their delay, and the routed top then reads 75 ps too good in setup. The SPEF comes from OpenROAD's extractor
+# on the written DEF, with the platform's RC rules and cut resistances: the router's own extraction, without
+# resistance in the cuts, read long nets lighter, so that run 022's worst path, disp_opcode[5] to the flush copy of
+# u_lane0, passed the ECO at +25.1 ps and missed sign-off by 1.0 ps. On this SPEF the router's timer gives -1.0 ps.
+# The mean clock arrival is taken again on the extracted wires, and the loads need the parasitics once more after it.
 proc routed_slack {} {
     global platform build root
     write_db $build/final.odb
     write_def $build/final.def
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $build/final.spef
+    set extract_env [list EXTRACT_DEF=$build/final.def EXTRACT_SPEF=$build/final.spef EXTRACT_LEFS=$::env(LANE_LEF)]
+    exec env {*}$extract_env openroad -no_splash -no_init -threads 8 -exit $root/flow/common/extract.tcl \
+        > $build/6_eco.extract.log 2>@1
     read_spef $build/final.spef
     foreach mode {func shift} {
         read_sdc -mode $mode $root/constraints/ieu_$mode.sdc
     }
     set_mode func
     read_spef $build/final.spef
-    list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+        [sta::max_slew_violation_count]
+}
+
+# the pins of a net, ports included, as a sorted list of names
+proc net_pins {net} {
+    set names [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+    lsort [concat $names [lmap bterm [$net getBTerms] { $bterm getName }]]
 }
 
 # one round: repair on the extracted wires, new and resized cells move, the rest stay where the router left them
@@ -59,6 +78,10 @@ proc eco_round {} {
     global fillers build
     set masters {}
     foreach inst [[ord::get_db_block] getInsts] { dict set masters [$inst getName] [$inst getMaster] }
+    set pins {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial]} { dict set pins [$net getName] [net_pins $net] }
+    }
     remove_fillers
     global_route -start_incremental
 
@@ -85,6 +108,9 @@ proc eco_round {} {
         set_dont_touch [get_nets {clock_root clock_trunk_* clock_spine_* clock_lanes_*}]
         set ::enable_repair 0
     }
+    # Rerouted nets come back longer than their first routes: run 021 left two pins 1 to 14 ps over the slew limit
+    # at SS. Limits are repaired on the extracted wires with 10% in hand, ahead of timing.
+    repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin 20 -skip_pin_swap
     unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
     repair_timing -hold -hold_margin 12 -hold_missed_only
@@ -100,7 +126,9 @@ proc eco_round {} {
     detailed_placement
     foreach inst $locked { $inst setPlacementStatus PLACED }
 
-    # the nets of new and resized cells are routed again from their global routes
+    # The nets of new and resized cells are routed again from their global routes, and so is every net whose pins
+    # changed, since a buffer that repair removes hands its loads to its input net, whose old wire does not reach
+    # them.
     set touched {}
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
@@ -111,6 +139,11 @@ proc eco_round {} {
             dict set touched [$net getName] $net
         }
     }
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        set name [$net getName]
+        if {![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net]} { dict set touched $name $net }
+    }
     dict for {name net} $touched { odb::dbWire_destroy [$net getWire] }
     puts "eco: [dict size $touched] nets routed again"
     global_route -end_incremental
@@ -119,9 +152,9 @@ proc eco_round {} {
     check_placement
     check_supplies
 
-    # Where the router still leaves markers among the pins of the edges or the lanes, every signal net is routed
-    # again from its global route. That closed where patching did not, but moves the whole top's timing by up to
-    # 30 ps, so it is the fallback.
+    # Patched routes leave the top's port nets open at their cells' pins, although no repair touched them (run 023:
+    # 592 markers, all Open). Every signal net is then routed again from its global route, which closes but moves
+    # the whole top's timing by up to 30 ps either way.
     if {[route_in_detail $build/6_eco.drc.rpt]} {
         foreach net [[ord::get_db_block] getNets] {
             if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
@@ -131,23 +164,69 @@ proc eco_round {} {
     }
 }
 
-lassign [routed_slack] setup hold
-puts "eco: routed top at setup $setup ps, hold $hold ps"
-report_checks -path_delay min_max -group_path_count 20 -digits 1 > $build/6_eco.before.rpt
-
-# At most three rounds, only while the routed top is short of its targets. Sign-off's own extraction read the
-# worst setup path 10 ps later than this one, and hold from the scan ports into the lanes 8 ps worse, so setup
-# is closed with 15 ps in hand and hold with 10.
-set setup_target 15.0
-set hold_target 10.0
-set round 0
-set enable_repair 1
-while {($setup < $setup_target || $hold < $hold_target || $enable_repair) && $round < 3} {
-    eco_round
-    lassign [routed_slack] setup hold
-    puts "eco: round [incr round] at setup $setup ps, hold $hold ps"
+# Cells on late paths move to SLVT in place, which keeps every wire, since both flavours share one layout. The
+# resizer's own Vt swap also added hold buffers and took their wires away, so the masters are swapped here.
+proc swap_vt {target} {
+    set swapped 0
+    for {set pass 1} {$pass <= 5} {incr pass} {
+        set cells {}
+        foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $target] {
+            foreach point [get_property $path points] {
+                set iterm [sta::sta_to_db_pin [get_property $point pin]]
+                if {$iterm eq "NULL"} continue
+                set inst [$iterm getInst]
+                if {[$inst isDoNotTouch] || [string match *clk* [$inst getName]]} continue
+                if {[regsub {_L$} [[$inst getMaster] getName] {_SL} faster]} { dict set cells [$inst getName] [list $inst $faster] }
+            }
+        }
+        if {![dict size $cells]} break
+        dict for {name item} $cells {
+            lassign $item inst faster
+            $inst swapMaster [[ord::get_db] findMaster $faster]
+        }
+        incr swapped [dict size $cells]
+    }
+    puts "eco: $swapped cells swapped to SLVT"
 }
 
+if {!$finish} {
+    lassign [routed_slack] setup hold slew
+    puts "eco: routed top at setup $setup ps, hold $hold ps, $slew pins over the slew limit"
+    report_checks -path_delay min_max -group_path_count 20 -digits 1 > $build/6_eco.before.rpt
+
+    # At most four rounds, only while the routed top is short of its targets. A full reroute moves slack by up to
+    # 25 ps either way, so the best round is kept.
+    set setup_target 15.0
+    set hold_target 10.0
+    set round 0
+    set enable_repair 1
+    set best_score -1e9
+    while {($setup < $setup_target || $hold < $hold_target || $slew > 0 || $enable_repair) && $round < 4} {
+        eco_round
+        lassign [routed_slack] setup hold slew
+        incr round
+        puts "eco: round $round at setup $setup ps, hold $hold ps, $slew pins over the slew limit"
+        if {$setup < $setup_target} {
+            swap_vt [expr {$setup_target + 5}]
+            lassign [routed_slack] setup hold slew
+            puts "eco: round $round after the Vt swap at setup $setup ps, hold $hold ps, $slew pins over the slew limit"
+        }
+        set score [expr {min($setup - $setup_target, $hold - $hold_target) - ($slew > 0 ? 1000 : 0)}]
+        file copy -force $build/final.odb $build/6_eco.round$round.odb
+        if {$score > $best_score} {
+            set best_score $score
+            set best $build/6_eco.round$round.odb
+        }
+    }
+    puts "eco: best round [file tail $best]"
+    set file [open $build/6_eco.best w]
+    puts $file $best
+    close $file
+    exit
+}
+
+lassign [routed_slack] setup hold slew
+puts "eco: final at setup $setup ps, hold $hold ps, $slew pins over the slew limit"
 write_verilog -remove_cells [get_lib_cells {TAPCELL_ASAP7_75t_L FILLER*_ASAP7_75t_L DECAP*_ASAP7_75t_L}] $build/final.v
 report_stage $build/6_eco
 foreach scene {func_slow func_fast shift_slow shift_fast} {

@@ -80,17 +80,18 @@ $(TOP)/4_cts.odb: $(TOP)/4_cts.stamp
 	@cat $(TOP)/4_cts.trunk.rpt $(TOP)/4_cts.scenes.rpt $(TOP)/4_cts.area.rpt $(TOP)/4_cts.vt.rpt
 
 # global and detailed routing on M2 to M7, then an ECO round only where the routed top still misses
-$(TOP)/5_route.stamp: $(TOP)/4_cts.odb flow/top/route.tcl flow/top/eco.tcl flow/top/routing.tcl $(TOP_FLOW) $(TOP_SDC) FORCE
+$(TOP)/5_route.stamp: $(TOP)/4_cts.odb flow/top/route.tcl flow/top/eco.tcl flow/top/routing.tcl flow/common/extract.tcl $(TOP_FLOW) $(TOP_SDC) FORCE
 	$(call stamp,$(TOOL_VERSIONS))
 
 $(TOP)/final.def: $(TOP)/5_route.stamp
 	rm -f $(TOP)/5_route.scenes.rpt $(TOP)/6_eco.scenes.rpt
 	$(TOP_LAYOUT) $(call layout,flow/top/route.tcl,$(TOP)/5_route.log)
 	$(TOP_LAYOUT) $(call layout,flow/top/eco.tcl,$(TOP)/6_eco.log)
-	$(call log_check,$(TOP)/5_route.log $(TOP)/6_eco.log)
-	@$(call log_excerpt,$(TOP)/5_route.log $(TOP)/6_eco.log)
+	$(TOP_LAYOUT) ECO_FINISH=1 $(call layout,flow/top/eco.tcl,$(TOP)/6_eco.finish.log)
+	$(call log_check,$(TOP)/5_route.log $(TOP)/6_eco.log $(TOP)/6_eco.finish.log)
+	@$(call log_excerpt,$(TOP)/5_route.log $(TOP)/6_eco.log $(TOP)/6_eco.finish.log)
 	@cat $(TOP)/5_route.congestion.rpt $(TOP)/6_eco.scenes.rpt $(TOP)/6_eco.area.rpt
-	@grep -h "^eco: " $(TOP)/6_eco.log
+	@grep -h "^eco: " $(TOP)/6_eco.log $(TOP)/6_eco.finish.log
 
 $(TOP)/final.odb $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.def
 
