@@ -28,7 +28,8 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks: all $(words $(OWN_CHECKS)) passed"
 
-# the builds change under other runs, so each check reads a copy taken at its start
+# The builds change under other runs, so each check reads a copy taken at its start. The lane's parasitics are
+# extracted as the top's ECO extracts, with the cuts' resistance, which the lane's timing views were written without.
 checks-inputs:
 	@if [ "$(CHECK_SNAPSHOT)" != keep ]; then \
 	  rm -rf $(CHECK_INPUTS) && mkdir -p $(CHECK_INPUTS) && \
@@ -36,8 +37,10 @@ checks-inputs:
 	  cp $(LANE)/final.def $(CHECK_INPUTS)/lane.def && \
 	  cp $(LANE)/3_place.chains.txt $(CHECK_INPUTS)/lane.chains.txt && \
 	  cp $(LANE)/views/ieu_lane.lef $(CHECK_INPUTS)/lane.lef && \
-	  cp $(LANE)/views/ieu_lane_tt.lib $(CHECK_INPUTS)/lane_tt.lib && \
-	  for corner in ss tt ff; do cp $(LANE)/views/ieu_lane_$$corner.spef $(CHECK_INPUTS)/lane_$$corner.spef || exit 1; done && \
+	  for corner in ss tt ff; do cp $(LANE)/views/ieu_lane_$$corner.lib $(CHECK_INPUTS)/lane_$$corner.lib || exit 1; done && \
+	  EXTRACT_DEF=$(LANE)/final.def EXTRACT_SPEF=$(CHECK_INPUTS)/lane.spef EXTRACT_LEFS= \
+	    openroad -no_splash -no_init -threads 8 -exit flow/common/extract.tcl > $(CHECK_INPUTS)/lane.extract.log 2>&1 && \
+	  for corner in ss tt ff; do cp $(CHECK_INPUTS)/lane.spef $(CHECK_INPUTS)/lane_$$corner.spef || exit 1; done && \
 	  cp $(TOP)/$(CHECK_TOP_STAGE).v $(CHECK_INPUTS)/top.v && \
 	  cp $(TOP)/$(CHECK_TOP_STAGE).def $(CHECK_INPUTS)/top.def && \
 	  cp $(TOP)/4_place.chains.txt $(CHECK_INPUTS)/top.chains.txt && \
@@ -108,9 +111,16 @@ check-flat-timing: checks-inputs
 	@if [ "$$(cat $(CHECK_INPUTS)/top.stage)" = final ] && [ ! -f $(CHECK_INPUTS)/top.spef ]; then \
 	  echo "flat timing: the routed top has no parasitics"; exit 1; fi
 	@status=0; for mode in func shift; do for corner in ss ff; do \
-	  name=$$mode.$$corner; \
+	  name=$$mode.$$corner; reference=""; \
+	  if [ -f $(CHECK_INPUTS)/top.spef ]; then \
+	    reference=$(CHECKS)/flat/$$name.reference; \
+	    $(FLAT_INPUTS) FLAT_LANE_LIB=$(CHECK_INPUTS)/lane_$$corner.lib FLAT_SDC=constraints/ieu_$$mode.sdc \
+	      FLAT_CORNER=$$corner FLAT_REFERENCE=$$reference \
+	      $(call timing_session,$(CHECK_SCRIPTS)/port_reference.tcl,$(CHECKS)/flat/$$name.reference.log) || \
+	      { tail -n 15 $(CHECKS)/flat/$$name.reference.log; status=1; continue; }; \
+	  fi; \
 	  $(FLAT_INPUTS) FLAT_LANE_SPEF=$(CHECK_INPUTS)/lane_$$corner.spef FLAT_SDC=constraints/ieu_$$mode.sdc \
-	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORT=$(CHECKS)/flat/$$name.rpt \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORT=$(CHECKS)/flat/$$name.rpt FLAT_REFERENCE=$$reference \
 	    $(call timing_session,$(CHECK_SCRIPTS)/flat_timing.tcl,$(CHECKS)/flat/$$name.log) || status=1; \
 	  grep -h "^flat " $(CHECKS)/flat/$$name.log || { tail -n 15 $(CHECKS)/flat/$$name.log; status=1; }; \
 	done; done; exit $$status

@@ -34,7 +34,30 @@ if {$top_spef ne ""} {
 } else {
     set state "placed top without parasitics, clocks ideal"
 }
-source $::env(FLAT_SDC)
+
+# port budgets against the reference that the top finds with the lanes as blocks
+if {[info exists ::env(FLAT_REFERENCE)] && $::env(FLAT_REFERENCE) ne ""} {
+    set file [open $::env(FLAT_REFERENCE)]
+    set reference [string trim [read $file]]
+    close $file
+    set file [open $::env(FLAT_SDC)]
+    set text [read $file]
+    close $file
+    set index [expr {[lsearch $reference -reference_pin] + 1}]
+    set pin [get_pins -quiet [lindex $reference $index]]
+    if {$index == 0 || [llength $pin] != 1} { error "flat timing: no reference pin in $reference" }
+    set state "$state, ports against [lindex $reference $index]"
+    set reference [lreplace $reference $index $index $pin]
+    if {[regsub -all {\[at_mean_arrival \S+\]} $text [list $reference] text] != 1} {
+        error "flat timing: the SDC does not ask for the mean clock arrival exactly once"
+    }
+    eval $text
+
+    # the SDC's own call of the mean arrival is what propagates the clocks of a built tree
+    set_propagated_clock [all_clocks]
+} else {
+    source $::env(FLAT_SDC)
+}
 
 # figures in ps
 set setup_wns [sta::worst_slack -max]
@@ -45,8 +68,26 @@ set line [format "flat %s %s setup_wns %.1f setup_tns %.1f hold_wns %.1f hold_tn
     $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns $state]
 puts $line
 
+# the partner paths on their own: partner A across the spine, partner B from the lane above or below (the vertical
+# partner of the design review's finding R8), each through the receiving lane's partner input pins
+set partner_lines {}
+foreach partner {a b} {
+    set pins [get_pins -quiet [lmap lane $lanes { string cat $lane /partner_${partner}_* }]]
+    if {[llength $pins] == 0} { error "flat timing: no partner_${partner} pins on the lanes" }
+    set slacks {}
+    foreach delay {max min} {
+        set ends [find_timing_paths -through $pins -path_delay $delay -group_path_count 1]
+        if {[llength $ends] == 0} { error "flat timing: no $delay path through the partner_${partner} pins" }
+        lappend slacks [get_property [lindex $ends 0] slack]
+    }
+    lappend partner_lines [format "flat %s %s partner_%s setup_wns %.1f hold_wns %.1f (%s)" \
+        $mode $corner $partner {*}$slacks $state]
+}
+foreach partner_line $partner_lines { puts $partner_line }
+
 set out [open $report w]
 puts $out $line
+foreach partner_line $partner_lines { puts $out $partner_line }
 close $out
 report_checks -path_delay max -group_path_count 5 -format end -digits 1 >> $report
 report_checks -path_delay min -group_path_count 5 -format end -digits 1 >> $report
