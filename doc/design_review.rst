@@ -101,7 +101,8 @@ in the README, or is still planned.
        about the horizontal axis.
      - placement record in ``runs/`` with the vertical partner path at SS, global-route record with the spine's
        congestion map
-     - spine wiring counted and routed clean (runs 006, 018); the partner path's own slack is not recorded
+     - spine wiring counted and routed clean (runs 006, 018); the vertical partner path times at +438.4 ps setup at
+       SS on the routed cluster (run 024, flat timing), its first placed figure was not recorded
    * - R9
      - The lanes block the east edge beside L5 and L7 from M1 to M6, so the 182 load pins must enter where the base
        and the row channel meet that edge (about 35 um, about 1,270 tracks on M4 and M6).

@@ -50,8 +50,8 @@ and converted to ohm per square and ohm per cut. M8 and M9 are missing there and
 Results
 -------
 
-The figures below come from the routed lane and the routed top, with extracted parasitics at both levels, at 1.25
-times a workload power of 90.1 mW (24.8 mW in the top's cells and 8.17 mW in each lane).
+The figures below come from the routed lane and the routed top of run 024, with extracted parasitics at both
+levels, at 1.25 times a workload power of 86.2 mW (24.5 mW in the top's cells and 7.71 mW in each lane).
 
 .. list-table::
    :header-rows: 1
@@ -63,23 +63,22 @@ times a workload power of 90.1 mW (24.8 mW in the top's cells and 8.17 mW in eac
      - cluster
      - worst instance
    * - VDD
-     - 11.62 mV
-     - 9.91 mV (``u_lane5``)
-     - 6.24 mV
-     - 16.15 mV (2.31%)
-     - ``u_lane5/u_queue.u_age.arrived_first_q[321]$_DFF_P_``
+     - 9.87 mV
+     - 8.24 mV (``u_lane5``)
+     - 4.25 mV
+     - 12.49 mV (1.78%)
+     - ``u_lane5/rebuffer1048``
    * - VSS
-     - 12.29 mV
-     - 7.36 mV (``u_lane0``)
-     - 6.86 mV
-     - 14.22 mV (2.03%)
-     - ``u_lane0/u_queue.u_age.arrived_first_q[321]$_DFF_P_``
+     - 9.62 mV
+     - 5.60 mV (``u_lane0``)
+     - 4.58 mV
+     - 10.18 mV (1.45%)
+     - ``u_lane0/rebuffer1248``
 
 Both rails are within the specification's 3%. The lane budgets and the floorplan share it out as 0.6% inside the
 lane and 1.8% from the bumps to the lane pins and the top's cells, at workload power, which is 0.75% and 2.25% at
-1.25 times. The top's part is at most 1.76% (VSS, at a port buffer at the north end of the east spine, 42 um beyond
-the last row of bumps). The lane's part is 0.89% on VDD and 0.98% on VSS, over its share, so the cluster meets the
-limit only because the top's part has room to spare. Current density is not judged.
+1.25 times. The top's part is at most 1.41% (VDD, at a port buffer at the north edge of the east spine) and the
+lane's part at most 0.65% (VSS), so each level stays within its share. Current density is not judged.
 
 Running
 -------

@@ -52,7 +52,8 @@ Runs
 Results
 -------
 
-The figures below come from the lane's whole sign-off run on commit ad2c3dc (lane record in the run table).
+The figures below come from the whole sign-off runs of run 024: the lane's on commit 3499dce and the cluster's on
+commit 0225aa2.
 
 .. list-table::
    :header-rows: 1
@@ -64,9 +65,9 @@ The figures below come from the lane's whole sign-off run on commit ad2c3dc (lan
    * - line and branch coverage
      - 225 of 225 lines and 42 of 42 branches
    * - mutants over all modules
-     - 27 of 30 caught (limit 26)
+     - lane draw 28 of 30 caught, cluster draw 29 of 30 (limit 26)
    * - mutants in control logic
-     - 19 of 20 caught (limit 14)
+     - lane draw 20 of 20 caught, cluster draw 19 of 20 (limit 14)
    * - gate-level runs on the synthesized and routed netlists
      - every run passes from three random starts and from all ones
 

@@ -8,53 +8,57 @@ oldest-mispredict pick. The lane `ieu_lane` is hardened once and placed eight ti
 
 ![routed cluster](doc/images/ieu.png)
 
-The picture is the routed cluster of run 020 (commit bb84881): two spines of top logic with four lanes on each, the
-base along the south edge, and the bump landings on M9.
+The picture is the routed cluster of run 024 (commit 0225aa2): two spines of top logic with four lanes on each, the
+base along the south edge, and the power grid up to M9 with the bump landings.
 
 ## Targets and results
 
-The design is **not signed off**. The lane passes every check of its whole sign-off run except the record of its
-own figures, which that run wrote; the cluster's whole sign-off has not passed yet (see Status). Figures come from
-the runs named in the last column (records in `runs/`, table in `runs/runs.csv`, the lane's sign-off figures in
-`runs/signoff.csv`).
+Both levels pass their whole sign-off runs, and the project's own checks of the assembled cluster pass (run 024).
+The lane's run is on commit 3499dce, the cluster's on commit 0225aa2 and the own checks on commit 451f6f8; all three
+read the same builds. Records of every run are in `runs/`, the table in `runs/runs.csv` and the recorded sign-off
+figures in `runs/signoff.csv`.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.111 ns | lane +37.4 ps, top +24.9 ps (lanes by their views), extracted, both modes | lane sign-off 5cb4a01; 020 bb84881 |
-| hold at FF, 10 ps uncertainty | 0 ps or more | lane +6.5 ps; top -3.5 ps on 8 scan-in paths into the lanes | lane sign-off; 020 |
-| flat timing of the assembled cluster | 0 ps or more | -4.4 ps setup on one top scan output in func (earlier top build) | own checks, 67a2f6e |
-| scan shift | 100 MHz | lane +5,176 ps setup at SS | lane sign-off |
-| scan chains | at most 300 flops | lane 16 chains of 230 or 231, top 12 of 236 or 237; all 140 shift in simulation | 015, own checks |
-| SLVT share of cells | at most 28% | 7.97% over the routed cluster | own checks, 67a2f6e |
-| lane outline | about 2:1 at 54% | 58.70 x 115.56 um die, 56.54 x 113.40 um core, 53.7% | lane sign-off |
-| cluster outline | near square, channels at most 10 um | 315.09 x 272.43 um (1.16:1), channels 9.82 and 4.37 um | top floorplan check, bb84881 |
-| routing layers | M1 to M7 signal, M8 and M9 power | lane M2 to M6, top M2 to M7 | lane sign-off, 018 |
-| static IR drop | lane 0.6%, top 1.8% at workload power; 3% at 1.25 times | lane 0.54%; top 2.22% VDD, 2.12% VSS; cluster at 1.25 times 2.31% VDD, 2.03% VSS (earlier builds) | lane sign-off, 020, own checks 67a2f6e |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.111 ns | lane +37.4 ps, top +12.7 ps (lanes by their views), extracted, both modes | 024; 3499dce, 0225aa2 |
+| hold at FF, 10 ps uncertainty | 0 ps or more | lane +6.5 ps, top +6.3 ps | 024 |
+| flat timing of the assembled cluster | 0 ps or more | func SS setup +10.4 ps, hold +10.7 ps; FF setup +189.9 ps, hold +6.2 ps; shift passes | own checks, 451f6f8 |
+| scan shift | 100 MHz | lane +5,176 ps, top +5,372 ps setup at SS | 024 |
+| scan chains | at most 300 flops | lane 16 chains of 230 or 231, top 12 of 236 or 237; all 140 shift in simulation | own checks |
+| SLVT share of cells | at most 28% | 12.01% over the routed cluster | own checks |
+| lane outline | about 2:1 at 54% | 58.70 x 115.56 um die, 56.54 x 113.40 um core, 53.7% | 024 |
+| cluster outline | near square, channels at most 10 um | 315.09 x 272.43 um (1.16:1), channels 9.82 and 4.37 um | top floorplan check |
+| routing layers | M1 to M7 signal, M8 and M9 power | lane M2 to M6, top M2 to M7 | 024 |
+| static IR drop | lane 0.6%, top 1.8% at workload power; 3% at 1.25 times | lane 0.54%; top 1.19% VDD, 1.12% VSS; cluster at 1.25 times 1.78% VDD, 1.45% VSS | 024, own checks |
 | issues per cycle, sustained workload | 8 | 8.000 | bench `workload` |
 | dispatch to issue, ready operands, no contention | at most 5 cycles | 3 | bench `workload` |
-| cells | about 210,000 placed | 223,517 (22,494 a lane, 43,565 top) | lane sign-off, 020 |
-| mutants | 85% of all, 70% of control | 27 of 30, 19 of 20 (lane draw); 29 of 30, 17 of 20 (cluster draw) | lane sign-off; 251bdc6 |
-| line and branch coverage | 90% | 100% and 100% | lane sign-off |
+| cells | about 210,000 placed | 223,615 (22,494 a lane, 43,663 top) | own checks |
+| power, workload at TT | | 107.9 mW (lanes 8.93 mW each) | 024 |
+| mutants | 85% of all, 70% of control | 28 of 30, 20 of 20 (lane draw); 29 of 30, 19 of 20 (cluster draw) | 024 |
+| line and branch coverage | 90% | 100% and 100% | 024 |
 
 ## Status
 
 Closed: the specification and interface, the reference model, the RTL of both levels (frozen at ad2c3dc), the
-self-checking testbench with twelve runs, constraints of both levels in both modes, the lane from synthesis to GDS
-with its timing views and a sign-off run that passes every check but the record of its own figures, the cluster
-floorplan with the grid to M9 and the bump landings, the top routed with its ECO stage and merged to GDS, the
-project's own checks, and CI.
+self-checking testbench with twelve runs, constraints of both levels in both modes, both levels from synthesis to
+GDS with the top's ECO stage, a whole sign-off of each level, the project's own checks, and CI.
 
-Open (each in `signoff/pending` or below):
+Open, and weaknesses found along the way:
 
-- The cluster's whole sign-off (run 020) fails on its own IR share (2.22% on VDD and 2.12% on VSS against 1.8%),
-  hold at FF (-3.5 ps on 8 scan-in paths into the lanes), the slew of the `scan_en` tree (1.42 ns against 0.32 ns),
-  `levels` and `record`. Every other check passes, DRC, LVS, equivalence and the gate-level runs included. The flow
-  changes aimed at the first three (edge M5 pairs and M7 at 5.4 um, a 10 ps hold target in the ECO, repair of the
-  enable tree with `scan_en` free) are committed but have not been through a whole build and run.
-- The lane's whole sign-off must run again on the same GDS to clear the cluster's `levels` check; its last run
-  failed only on its own record row, now removed.
-- Flat timing of the assembled cluster (-4.4 ps on a top scan output in func on an earlier build) and the
-  four-state, scan-shift and IR checks must be repeated on the current builds.
+- The cluster's figures are recorded by a whole run with `--record`; its verdict is given in run 024's record.
+- The top's ECO routes every net again after each round, because patched routes leave the top's port nets open
+  (run 023). A full reroute moves the top's slack by 20 ps or more either way, so the ECO keeps its best round and
+  finishes from it; setup at +12.7 ps and hold at +6.3 ps are what that round gave.
+- The lane's timing views were written from the layout tool's own extraction, without resistance in the cuts. The
+  top is timed with them. The flat check, which reads the lane's netlist with an extraction that has the cuts'
+  resistance, passes with +10.4 ps.
+- The IR of the assembled cluster is analysed as the top with the lanes at their pins plus the worst lane alone.
+- The vertical partner path was timed on the routed cluster only (+438.4 ps setup at SS); its first placed figure
+  was not recorded.
+- Surviving mutants change only power (the lane's clock gate held open), a case that rename never sends (ALU
+  function code 15), or a path that the tag rules make unreachable; `doc/verification.rst` lists them.
+- The locked limits give cells = 48,000 (lane) and 36,000 (top), twice the requirements' estimates of about 24,000
+  and 18,000. No check fails on them.
 
 ## Use
 
