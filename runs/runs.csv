@@ -23,5 +23,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 022-rebuild-and-extraction,2026-12-20,ieu_lane,signoff (full),37.4,0,6.5,0,0,3408,22494,uncommitted
 022-rebuild-and-extraction,2026-12-20,ieu,signoff (full),-1.0,-1.0,8.3,0,0,5664,44336,uncommitted
 023-eco-patches,2026-12-20,ieu,ECO trials (route and ECO),8.9,,5.9,0,,,,uncommitted
-024-cluster-signoff-open,2026-12-20,ieu_lane,signoff (full),37.4,0,6.5,0,0,3408,22494,3499dce
-024-cluster-signoff-open,2026-12-20,ieu,signoff (full),12.7,0,6.3,0,0,5632,43663,0225aa2
+024-cluster-signoff,2026-12-20,ieu_lane,signoff (full),37.4,0,6.5,0,0,3408,22494,3499dce
+024-cluster-signoff,2026-12-20,ieu,signoff (full),12.7,0,6.3,0,0,5632,43663,0225aa2

@@ -1,5 +1,5 @@
-024 Both levels on the new ECO: the cluster passes all but its record
-=====================================================================
+024 Both levels on the new ECO: both signed off
+===============================================
 
 The top was rebuilt at commit 0225aa2 on the lane of run 022 (same GDS, same views). The ECO's first round met
 setup on the sign-off's extraction after 52 cells went to SLVT, and its later full reroutes came out worse, so the
@@ -25,7 +25,12 @@ The cluster's whole sign-off (26 minutes, 8 threads) then failed nothing::
     SIGNOFF OPEN ieu (not signed off): 30 passed; open: record; not applicable: frozen, antenna, faults
 
 The ECO's own figures equal the sign-off's to 0.1 ps. The pending row for the record was then removed and the run
-repeated with ``--record``. The lane's whole run on the same GDS, at commit 3499dce, passed every check.
+repeated with ``--record``, at commit 5561c17, which passed every check and wrote the cluster's figures::
+
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ieu: 30 passed; not applicable: frozen, antenna, faults, record
+
+The lane's whole run on the same GDS, at commit 3499dce, passed every check.
 
 The project's own checks ran on these builds and all ten passed, each failing twin included:
 

@@ -13,9 +13,10 @@ base along the south edge, and the power grid up to M9 with the bump landings.
 
 ## Targets and results
 
-Both levels pass their whole sign-off runs, and the project's own checks of the assembled cluster pass (run 024).
-The lane's run is on commit 3499dce, the cluster's on commit 0225aa2 and the own checks on commit 451f6f8; all three
-read the same builds. Records of every run are in `runs/`, the table in `runs/runs.csv` and the recorded sign-off
+The design is **signed off**: the whole sign-off of each level says SIGNOFF PASS, and the project's own checks of
+the assembled cluster pass (run 024). The lane's run is on commit 3499dce; the cluster's builds are those of commit
+0225aa2, and its passing run, which recorded its figures, is on commit 5561c17; the own checks are on commit
+451f6f8. All of them read the same builds. Records of every run are in `runs/`, the table in `runs/runs.csv` and the recorded sign-off
 figures in `runs/signoff.csv`.
 
 | target | specification | measured | run, commit |
@@ -43,9 +44,8 @@ Closed: the specification and interface, the reference model, the RTL of both le
 self-checking testbench with twelve runs, constraints of both levels in both modes, both levels from synthesis to
 GDS with the top's ECO stage, a whole sign-off of each level, the project's own checks, and CI.
 
-Open, and weaknesses found along the way:
+Nothing stands in `signoff/pending`. Weaknesses found along the way:
 
-- The cluster's figures are recorded by a whole run with `--record`; its verdict is given in run 024's record.
 - The top's ECO routes every net again after each round, because patched routes leave the top's port nets open
   (run 023). A full reroute moves the top's slack by 20 ps or more either way, so the ECO keeps its best round and
   finishes from it; setup at +12.7 ps and hold at +6.3 ps are what that round gave.
