@@ -14,10 +14,11 @@ base along the south edge, and the power grid up to M9 with the bump landings.
 ## Targets and results
 
 The design is **signed off**: the whole sign-off of each level says SIGNOFF PASS, and the project's own checks of
-the assembled cluster pass (run 024). The lane's run is on commit 3499dce; the cluster's builds are those of commit
-0225aa2, and its passing run, which recorded its figures, is on commit 5561c17; the own checks are on commit
-451f6f8. All of them read the same builds. Records of every run are in `runs/`, the table in `runs/runs.csv` and the recorded sign-off
-figures in `runs/signoff.csv`.
+the assembled cluster pass (run 024). The builds were made from an empty build folder by the targets that
+`make signoff` runs in turn, not by one call of it. The lane's run is on commit 3499dce. The cluster's builds are
+those of commit 0225aa2, and its passing run, which recorded its figures, is on commit 5561c17. The own checks are
+on commit 451f6f8. All of them read the same builds. Records of every run are in `runs/`, the table in
+`runs/runs.csv` and the recorded sign-off figures in `runs/signoff.csv`.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
