@@ -81,3 +81,10 @@ The project's own checks ran on these builds and all ten passed, each failing tw
    * - placed top cells, utilization
      - 44,336, 71.0%
      - 43,663, 71.0%
+
+A single ``make signoff`` on a clean clone of commit 793c602 then rebuilt both levels from an empty build folder in
+71 minutes on 8 threads, with the ECO's rounds coming out to the picosecond as above, and ended::
+
+    SIGNOFF PASS ieu_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS ieu: 31 passed; not applicable: frozen, antenna, faults
+    own checks: all 10 passed

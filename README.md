@@ -14,10 +14,11 @@ base along the south edge, and the power grid up to M9 with the bump landings.
 ## Targets and results
 
 The design is **signed off**: the whole sign-off of each level says SIGNOFF PASS, and the project's own checks of
-the assembled cluster pass (run 024). The builds were made from an empty build folder by the targets that
-`make signoff` runs in turn, not by one call of it. The lane's run is on commit 3499dce. The cluster's builds are
-those of commit 0225aa2, and its passing run, which recorded its figures, is on commit 5561c17. The own checks are
-on commit 451f6f8. All of them read the same builds. Records of every run are in `runs/`, the table in
+the assembled cluster pass (run 024). One `make signoff` on a clean clone of commit 793c602 rebuilt both levels to
+GDS in 71 minutes and gave SIGNOFF PASS for `ieu_lane` and for `ieu` (its figures within the recorded ones), and
+all ten own checks passed. The figures below are those of run 024, whose builds are the same: the lane's run on
+commit 3499dce, the cluster's builds of commit 0225aa2 with its recording run on commit 5561c17, and the own checks
+on commit 451f6f8. Records of every run are in `runs/`, the table in
 `runs/runs.csv` and the recorded sign-off figures in `runs/signoff.csv`.
 
 | target | specification | measured | run, commit |
