@@ -12,7 +12,7 @@ LANE_SDC = constraints/ieu_lane_func.sdc constraints/ieu_lane_shift.sdc
 COMMON_FLOW = flow/common/procs.tcl flow/common/grid.tcl flow/common/scan.tcl
 
 .DELETE_ON_ERROR:
-.PHONY: all synth-lane floorplan-lane place-lane equivalence-lane check-floorplan check-floorplan-bad check-top-floorplan check-top-floorplan-bad clean FORCE
+.PHONY: all synth-lane floorplan-lane place-lane equivalence-lane check-floorplan check-floorplan-bad check-top-floorplan check-top-routed check-top-floorplan-bad clean FORCE
 
 all: place-lane equivalence-lane check-floorplan
 
@@ -74,6 +74,10 @@ check-floorplan: $(LANE)/3_place.def
 check-top-floorplan: $(TOP)/2_floorplan.odb
 	python3 tests/check_top_floorplan.py $(TOP)/2_floorplan.def $(LANE_LEF)
 
+# the same on the routed top, with the cell density of its own rows
+check-top-routed: $(TOP)/final.def
+	python3 tests/check_top_floorplan.py $(TOP)/final.def $(LANE_LEF)
+
 check-top-floorplan-bad:
 	! python3 tests/check_top_floorplan.py tests/cases/top_floorplan_bad.def $(LANE_LEF)
 
@@ -83,7 +87,7 @@ check-floorplan-bad:
 clean:
 	rm -rf $(LANE)
 
-.PHONY: cts-lane route-lane gds-lane views-lane signoff-lane
+.PHONY: cts-lane route-lane gds-lane views-lane signoff-lane compare-lane-views
 
 cts-lane: $(LANE)/4_cts.odb
 route-lane: $(LANE)/final.def
@@ -151,12 +155,34 @@ $(LANE)/final.gds: $(LANE)/final.def
 	$(PYTHON_EXE) -c "$$merge_gds" $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt $< $@ "$(KIT_LEF)" "$(KIT_GDS)"
 
 # abstract and timing views for the top, one corner a session
-$(LANE)/views/ieu_lane.lef $(LANE_VIEWS) &: $(LANE)/final.def flow/lane/views.tcl constraints/ieu_lane_func.sdc
+# from the extraction with the cuts' resistance, which the top's ECO and the flat timing read too
+$(LANE)/views/ieu_lane.lef $(LANE_VIEWS) $(LANE)/views/ieu_lane.spef &: $(LANE)/final.def flow/lane/views.tcl \
+    flow/common/extract.tcl constraints/ieu_lane_func.sdc
 	mkdir -p $(LANE)/views
+	EXTRACT_DEF=$(LANE)/final.def EXTRACT_SPEF=$(LANE)/views/ieu_lane.spef EXTRACT_LEFS= \
+	    openroad -no_splash -no_init -threads $(LAYOUT_THREADS) -exit flow/common/extract.tcl > $(LANE)/views/extract.log 2>&1 \
+	    || { tail -n 20 $(LANE)/views/extract.log; exit 1; }
 	LANE_BUILD=$(LANE) LANE_CORNER=ss $(call layout,flow/lane/views.tcl,$(LANE)/views/ss.log)
 	LANE_BUILD=$(LANE) LANE_CORNER=tt $(call layout,flow/lane/views.tcl,$(LANE)/views/tt.log)
 	LANE_BUILD=$(LANE) LANE_CORNER=ff $(call layout,flow/lane/views.tcl,$(LANE)/views/ff.log)
 	$(call log_check,$(LANE)/views/ss.log $(LANE)/views/tt.log $(LANE)/views/ff.log)
+
+# the lane's views against its routed netlist on the same wires, worst slack per port group at SS and FF
+COMPARE = $(LANE)/views/compare
+compare-lane-views: $(LANE)/views/ieu_lane.lef flow/lane/compare_views.tcl flow/lane/compare_views.py
+	mkdir -p $(COMPARE)
+	python3 flow/lane/compare_views.py wrapper $(LANE)/final.v $(COMPARE)/wrapper.v
+	for corner in ss ff; do \
+	  common="COMPARE_CORNER=$$corner COMPARE_VIEWS=$(abspath $(LANE)/views)"; \
+	  env $$common COMPARE_SIDE=netlist COMPARE_DB=$(abspath $(LANE)/final.odb) COMPARE_OUT=$(COMPARE)/slack.$$corner.netlist \
+	    $(call timing_session,flow/lane/compare_views.tcl,$(COMPARE)/$$corner.netlist.log) || exit 1; \
+	  mean=$$(sed -n 's/^compare mean_arrival //p' $(COMPARE)/$$corner.netlist.log); \
+	  [ -n "$$mean" ] || { echo "compare: no mean arrival at $$corner"; exit 1; }; \
+	  env $$common COMPARE_SIDE=view COMPARE_WRAPPER=$(COMPARE)/wrapper.v COMPARE_MEAN=$$mean \
+	    COMPARE_OUT=$(COMPARE)/slack.$$corner.view \
+	    $(call timing_session,flow/lane/compare_views.tcl,$(COMPARE)/$$corner.view.log) || exit 1; \
+	done
+	python3 flow/lane/compare_views.py table $(COMPARE)/slack ss ff | tee $(COMPARE)/table.txt
 
 # the whole sign-off of the routed lane
 signoff-lane: $(LANE)/final.def $(LANE)/final.gds
@@ -170,7 +196,7 @@ check:
 # every level from a clean checkout to GDS, the sign-off of each and the project's own checks
 .PHONY: signoff
 signoff:
-	@failed=""; for target in signoff-lane views-lane signoff-top own-checks; do \
+	@failed=""; for target in signoff-lane views-lane signoff-top check-top-routed own-checks; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi

@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import os
 import re
 import sys
 
@@ -23,6 +24,56 @@ def read_lane_size(path):
     raise SystemExit(f"no SIZE in {path}")
 
 
+def cell_sizes():
+    lef = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
+    sizes = {}
+    for vt in ("L", "SL"):
+        with open(os.path.join(lef, f"asap7sc7p5t_28_{vt}_1x_220121a.lef")) as source:
+            macro = None
+            for line in source:
+                found = re.match(r"\s*MACRO\s+(\S+)", line)
+                if found:
+                    macro = found.group(1)
+                found = re.match(r"\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", line)
+                if found and macro:
+                    sizes[macro] = float(found.group(1)) * float(found.group(2))
+    return sizes
+
+
+# The die's rows run under the lanes, so the top's own rows are what the lane outlines leave of them. Fill and
+# decap cells are counted apart, since they only take up what placement left.
+def row_density(text, units, lanes, lane_size):
+    sizes = cell_sizes()
+    row_area = 0.0
+    for x, y, count, step in re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0", text, flags=re.M):
+        left, bottom = float(x) / units, float(y) / units
+        right, top = left + int(count) * float(step) / units, bottom + 0.27
+        length = right - left
+        for lane_x, lane_y, _ in lanes.values():
+            if lane_y < top and bottom < lane_y + lane_size[1]:
+                length -= max(0.0, min(right, lane_x + lane_size[0]) - max(left, lane_x))
+        row_area += length * 0.27
+    block = text[text.index("\nCOMPONENTS "):text.index("END COMPONENTS")]
+    logic = taps = fill = 0.0
+    missing = set()
+    for master in re.findall(r"^\s*- \S+ (\S+)", block, flags=re.M):
+        if master == "ieu_lane":
+            continue
+        if master not in sizes:
+            missing.add(master)
+        elif master.startswith(("FILLER", "DECAP")):
+            fill += sizes[master]
+        elif master.startswith("TAPCELL"):
+            taps += sizes[master]
+        else:
+            logic += sizes[master]
+    if missing:
+        raise SystemExit(f"cells without a size: {' '.join(sorted(missing)[:5])}")
+    print(f"top rows outside the lanes: {row_area:.1f} um2")
+    print(f"top cell density: {100 * (logic + taps) / row_area:.1f}% ({logic:.1f} um2 of cells, {taps:.1f} um2 of taps), "
+          f"fill and decap {100 * fill / row_area:.1f}%")
+
+
 def read_def(path):
     text = open(path).read()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -34,18 +85,20 @@ def read_def(path):
     block = text[text.index("\nPINS "):text.index("END PINS")]
     for entry in block.split("\n    - ")[1:]:
         name = entry.split()[0]
+        if re.search(r"\+ USE (POWER|GROUND)", entry):
+            continue
         layer = re.search(r"LAYER M(\d+)", entry)
         place = re.search(r"(?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", entry)
         if not layer or not place:
             raise SystemExit(f"pin {name} has no layer or location")
         pins[name] = (int(layer.group(1)), float(place.group(1)) / units, float(place.group(2)) / units)
-    return die, lanes, pins
+    return text, units, die, lanes, pins
 
 
 def main():
     if len(sys.argv) != 3:
         raise SystemExit("usage: check_top_floorplan.py TOP.def LANE.lef")
-    die, lanes, pins = read_def(sys.argv[1])
+    text, units, die, lanes, pins = read_def(sys.argv[1])
     lane_width, lane_height = read_lane_size(sys.argv[2])
     width = die[2] - die[0]
     height = die[3] - die[1]
@@ -101,6 +154,7 @@ def main():
                 faults.append(f"pin {name} at y {y:.2f} um is beside a lane")
     print("pins per edge: " + ", ".join(f"{edge} {count}" for edge, count in sorted(counts.items())))
     print(f"channels: middle {middle:.2f} um, row {rows:.2f} um")
+    row_density(text, units, lanes, (lane_width, lane_height))
     return report(faults, width, height, aspect)
 
 

@@ -26,11 +26,11 @@ set sdc [open $views/ieu_lane_func.sdc w]
 puts -nonewline $sdc $text
 close $sdc
 
-# parasitics first, so that the SDC picks its reference register on the routed wires
-source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $views/ieu_lane_$corner.spef
-read_spef $views/ieu_lane_$corner.spef
+# parasitics first, so that the SDC picks its reference register on the routed wires: the extraction with the cuts'
+# resistance (flow/common/extract.tcl), the one that the top's ECO and the project's flat timing read
+set spef $views/ieu_lane.spef
+if {![file exists $spef]} { error "views: no extracted parasitics at $spef" }
+read_spef $spef
 set ::clock_tree_built 1
 read_sdc $views/ieu_lane_func.sdc
 
