@@ -188,6 +188,20 @@ compare-lane-views: $(LANE)/views/ieu_lane.lef flow/lane/compare_views.tcl flow/
 signoff-lane: $(LANE)/final.def $(LANE)/final.gds
 	signoff run signoff/ieu_lane.toml --out build/signoff/ieu_lane -j 8
 
+# the lane clock rule of the interface, which the ports never show: the bench with a probe in each lane's clock
+# gate, on the RTL and on two faulty copies that keep a lane clocked while it is disabled and empty
+.PHONY: check-lane-clock check-lane-clock-bad
+check-lane-clock:
+	python3 tests/lane_clock.py --work build/checks/lane_clock/rtl
+
+check-lane-clock-bad:
+	@mkdir -p build/checks
+	@for mutant in gate_test_enable busy_credit; do \
+	  python3 tests/lane_clock.py --work build/checks/lane_clock/$$mutant --mutant $$mutant \
+	    > build/checks/lane_clock.$$mutant.log 2>&1; status=$$?; cat build/checks/lane_clock.$$mutant.log; \
+	  [ $$status -ne 0 ] && grep -q "clock ran while the lane is disabled and empty" build/checks/lane_clock.$$mutant.log || exit 1; \
+	done
+
 # every check of a landing
 .PHONY: check
 check:

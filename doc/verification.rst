@@ -37,7 +37,9 @@ Runs
    * - ``throttle``
      - every T from 0 to 7, isolated ops, a throttle set again in the first cycle after a reset
    * - ``config``
-     - a lane disabled in the cycle of a dispatch to it, reset while disabled, re-enable with its owed credits
+     - a lane disabled in the cycle of a dispatch to it, reset while disabled, re-enable with its owed credits, every
+       lane disabled and drained so that its clock stops, one op sent to each stopped lane, and a reset while all
+       lanes are stopped
    * - ``alu``
      - every opcode and branch condition on every lane with corner operands
    * - ``random``
@@ -49,11 +51,52 @@ Runs
    * - ``select_order``
      - many ready ops competing in every lane, so that oldest-first order is checked across all entry pairs
 
+Lane clock
+----------
+
+Each lane's clock gate is held to the rule under Configuration in :doc:`interface`. The reference model gives, for
+every cycle, the lanes whose clock must run at the end of that cycle and the lanes whose clock must not, and the
+testbench compares these with the rising edges of each lane's gated clock.
+
+A lane's clock must run while an op for it is in the top's slot register, in the lane input register or in the
+queue, and from S+1 to S+5 while the op passes the operand stages and the result register. An op killed by a flush
+counts up to F+1, the cycle in which every stage removes it. The clock must also run from R0+1 to R1, while the
+lane's reset input is asserted. The lane takes reset through the copy registered in the base, so it sees reset one
+cycle after the port.
+
+A lane's clock must be stopped while the lane is disabled, holds none of the ops above, and reset is not asserted.
+
+All other cycles are free:
+
+* every cycle in which an enabled lane holds no op, because the rule stops only a disabled lane's clock and an
+  enabled lane must keep returning the credits that it owes;
+* S+6 and S+7, while the select made in S still counts in the throttle window;
+* the cycle after the lane sends its last credit before it is disabled, while that credit is still on its way to
+  the top;
+* R0 in a lane that holds no op, because the lane does not see reset yet.
+
+The edges are counted by ``ieu_lane_clock_probe`` (``tb/ieu_lane_clock_probe.sv``), which is bound into the gate
+cell ``ICGx1_ASAP7_75t_L`` and keeps only the gates whose instance path holds ``u_lane_gate``. The sign-off's
+testbench may not reach inside the design, so the probe is not one of its files. Every sign-off run of the
+testbench, on RTL, on netlists and on mutants alike, therefore prints that the lane clock rule is not checked, and
+the rule is unchecked on every netlist. The rule is checked on the RTL by ``make check-lane-clock``, which compiles
+``tb/ieu_lane_clock_probe.sv`` with the testbench and runs ``config`` and ``random`` with ``+lane_clocks``. A run with ``+lane_clocks`` that finds no probe fails, and so does any run that finds the probe in
+some lanes but not in all.
+
+``make check-lane-clock-bad`` runs the same on the first two faulty copies below and passes only when the check
+fails on each. The check was seen to fail on three copies of the RTL, each with one change. With the test enable of
+``u_lane_gate`` tied to 1, or with the queue's ``credit`` term of its ``busy`` output tied to 1, ``config`` and
+``random`` fail with ``lane 3 clock ran while the lane is disabled and empty`` (lane 0 in ``random``). With the
+``disp_valid`` term removed from the lane's clock enable they fail with ``lane 3 clock stopped while the lane holds
+an op or is in reset``, three cycles before the first wrong output at the ports.
+
 Results
 -------
 
-The figures below come from the whole sign-off runs of run 024: the lane's on commit 3499dce and the cluster's on
-commit 0225aa2.
+The figures below were measured with the present testbench and vectors. The testbench, coverage and mutant figures
+come from ``signoff run signoff/ieu_lane.toml --only design,bench,coverage,mutants`` and the same command on
+``signoff/ieu.toml``, which run on the RTL. The gate-level figures come from ``--only gatesim`` on both levels, on
+the netlists built at the time.
 
 .. list-table::
    :header-rows: 1
@@ -63,7 +106,7 @@ commit 0225aa2.
    * - testbench on the RTL, twelve runs
      - all pass; 8.000 issues per cycle, 3 cycles from dispatch to issue
    * - line and branch coverage
-     - 225 of 225 lines and 42 of 42 branches
+     - lane 225 of 225 lines and 42 of 42 branches, cluster 357 of 357 lines and 73 of 73 branches
    * - mutants over all modules
      - lane draw 28 of 30 caught, cluster draw 29 of 30 (limit 26)
    * - mutants in control logic
@@ -73,9 +116,12 @@ commit 0225aa2.
 
 Mutants that survive, as the sign-off's runs list them, and why no test of the ports can catch them:
 
-* A test enable of the lane's clock gate held at 1 (lane draw), or the queue's credit term of the lane's busy
-  signal held at 1 (cluster draw). Either keeps the lane clocked while it is idle, which changes its power and
-  none of its outputs.
+* The test enable of the lane's clock gate held at 1 (lane draw, listed as a ``test_enable`` net stuck at 1 at pin
+  ``SE`` of ``u_lane_gate.u_cell``), and the queue's ``credit`` term of the lane's ``busy`` signal held at 1 (cluster
+  draw, lane 1). Either keeps a disabled, empty lane clocked, which changes its power and none of its outputs. The
+  lane clock rule catches both. Replayed on the sign-off's own mutated netlists with the probe added, the first fails
+  ``config`` and ``random`` and the second fails ``config``. The sign-off's testbench may not reach inside the
+  design, so both stay alive in its draws.
 * An entry that takes a ready operand's bypass path from a tag match (lane draw, entry 22). A ready operand sees
   its tag again only if the tag is reused while the op that reads it waits, which rename never does (:doc:`interface`,
   Contracts of the neighbours).

@@ -129,6 +129,8 @@ def write_vectors(env, path, command):
         for lane, (tag, data) in sorted(outputs.res.items()):
             if outputs.cared("res", lane):
                 lines.append("b %d %s %s" % (lane, hexa(tag, 2), hexa(data, 16)))
+        if outputs.clock_run or outputs.clock_stop:
+            lines.append("G %s %s" % (hexa(outputs.clock_run, 2), hexa(outputs.clock_stop, 2)))
         for marker in env.markers.get(cycle, ()):
             lines.append(marker)
     lines.append("E")

@@ -195,6 +195,8 @@ class Outputs:
         self.res = {}
         self.care = {"credit": 0xFF, "cmp": 0xFF, "wake": 0x3FF, "redir": 1, "rf": 0xFFFF, "res": 0xFF}
         self.owners = []
+        self.clock_run = 0
+        self.clock_stop = 0
 
     def ignore_all(self):
         for group in self.care:
@@ -282,6 +284,7 @@ class Cluster:
         self.iq_depth = iq_depth
         self.cycle = 0
         self.reset_start = None
+        self.last_rst_n = None
         self.selected = []
         self.clear()
 
@@ -316,19 +319,45 @@ class Cluster:
                     busy = True
         return bool(busy)
 
+    def lane_clocks(self, cycle, rst_n):
+        """Masks of the lanes whose clock must run at the end of this cycle and of those whose clock must not."""
+        run = 0
+        stop = 0
+        lane_in_reset = self.last_rst_n == 0
+        for lane in range(LANES):
+            holds_op = self.slot[lane] is not None or self.lane_input[lane] is not None or bool(self.queue[lane])
+            for select in range(cycle - 5, cycle):
+                for entry in self.issued_at(select):
+                    if entry.lane == lane and entry.alive(cycle, 2):
+                        holds_op = True
+            credit_leaving = self.credit_schedule.get(cycle + 1, 0) >> lane & 1
+            if holds_op or lane_in_reset:
+                run |= 1 << lane
+            elif rst_n and not self.enable[lane] and not any(self.history[lane]) and not credit_leaving:
+                stop |= 1 << lane
+        return run, stop
+
     def step(self, inputs):
         cycle = self.cycle
         self.cycle += 1
-        if not inputs.rst_n:
-            return self.reset_step(cycle)
-        self.reset_start = None
-
-        flush_seen = self.flush_pending
-        self.flush_pending = None
-        if cycle in self.config_pending:
+        if cycle in self.config_pending and inputs.rst_n:
             mask, throttle = self.config_pending.pop(cycle)
             self.enable = [bool(mask >> lane & 1) for lane in range(LANES)]
             self.throttle = throttle
+        clock_run, clock_stop = self.lane_clocks(cycle, inputs.rst_n)
+        self.last_rst_n = inputs.rst_n
+        if not inputs.rst_n:
+            outputs = self.reset_step(cycle)
+        else:
+            self.reset_start = None
+            outputs = self.cycle_step(cycle, inputs)
+        outputs.clock_run = clock_run
+        outputs.clock_stop = clock_stop
+        return outputs
+
+    def cycle_step(self, cycle, inputs):
+        flush_seen = self.flush_pending
+        self.flush_pending = None
 
         packet = inputs.slots[0]
         flush_now = None

@@ -931,6 +931,23 @@ def config(seed, iq_depth):
     env.config(0xFF, 0)
     traffic.run(10)
     env.drain()
+
+    # every lane off and drained, so that every lane clock stops; then one op for each stopped lane, and a reset
+    # while all of them are stopped
+    env.config(0x00, 0)
+    traffic.run(8)
+    settle(env)
+    env.run(12)
+    for lane in range(LANES):
+        if not env.can_dispatch(lane):
+            raise ModelError("config: no credit for an op to stopped lane %d" % lane)
+        env.op(lane, random_alu_opcode(env.random))
+        env.run(3)
+    settle(env)
+    env.run(12)
+    env.reset(4)
+    traffic.run(10)
+    env.drain()
     return env
 
 

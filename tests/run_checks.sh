@@ -41,6 +41,7 @@ vectors_current() {
 step tools make check-tools
 step model python3 model/check_model.py
 step vectors vectors_current
+step lane-clock make check-lane-clock check-lane-clock-bad
 step ieu-function signoff_step ci-ieu-function signoff/ieu.toml --only lock,design,bench,coverage,mutants
 step lane-function signoff_step ci-lane-function signoff/ieu_lane.toml --only lock,design
 step lane-flow bash .ci/flow.sh
