@@ -3,6 +3,7 @@ set build $root/build/ieu
 if {[info exists ::env(TOP_BUILD)]} { set build [file normalize $::env(TOP_BUILD)] }
 source $root/flow/common/procs.tcl
 source $root/flow/top/ports.tcl
+source $root/flow/top/clock.tcl
 
 # kit and lane views, slow and fast corners
 foreach lef {asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef} {
@@ -122,9 +123,12 @@ set_cts_config -skip_nets [concat clock_root [lmap net [$block getNets] {
     if {![regexp {^clock_(trunk|spine|lanes)_} [$net getName]]} continue
     $net getName
 }]]
+# A gate's registers can lie in both spines and up to the north edge (run 025: one repeater entry's 17 registers
+# spread over 160 by 90 um, its gate in the base, and 340 ps of tree behind the gate), so gates are copied near
+# their registers.
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-    -max_skew 25
+    -max_skew 25 -clone_clock_gates
 report_cts -out_file $build/4_cts.tree.rpt
 
 # port delays now count from the mean arrival of the built tree, taken with its wires; the loads of the
@@ -150,11 +154,17 @@ foreach scene {func_slow func_fast} {
 }
 close $report
 
-# repair in every scene, with margins for routing, so that the routed top seldom needs an ECO round
+# The lanes' registers switched 46 ps before the top's at SS on the routed top of run 025, and hold repair padded
+# the paths between them, late outputs of the lanes among them. Delay stages at the lane taps close the gap to a
+# lead of 15 ps (clock.tcl).
+balance_lanes func_slow $::env(LANE_LIB) $build/4_cts.balance.rpt {estimate_parasitics -placement}
+
+# Repair in every scene, with margins for routing. The routed top of run 026 read its long port paths 30 to 50 ps
+# later than the placement's estimate, and the ECO's repair on routed wires mends little of that.
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 25
+repair_timing -setup -setup_margin 60
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin 10 -hold_missed_only
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]

@@ -144,17 +144,21 @@ proc eco_round {} {
         set name [$net getName]
         if {![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net]} { dict set touched $name $net }
     }
+    set changed [dict size $touched]
+    foreach net [port_nets] {
+        if {[$net getWire] ne "NULL"} { dict set touched [$net getName] $net }
+    }
     dict for {name net} $touched { odb::dbWire_destroy [$net getWire] }
-    puts "eco: [dict size $touched] nets routed again"
+    puts "eco: $changed changed nets and [expr {[dict size $touched] - $changed}] port nets routed again"
     global_route -end_incremental
     filler_placement $fillers
     global_connect
     check_placement
     check_supplies
 
-    # Patched routes leave the top's port nets open at their cells' pins, although no repair touched them (run 023:
-    # 592 markers, all Open). Every signal net is then routed again from its global route, which closes but moves
-    # the whole top's timing by up to 30 ps either way.
+    # The port nets are routed again with the changed nets, since the router would leave them open (routing.tcl).
+    # Only where markers stay after that is every signal net routed again from its global route, which closes but
+    # moves the whole top's timing by up to 30 ps either way.
     if {[route_in_detail $build/6_eco.drc.rpt]} {
         foreach net [[ord::get_db_block] getNets] {
             if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }

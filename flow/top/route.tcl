@@ -3,6 +3,7 @@ set build $root/build/ieu
 if {[info exists ::env(TOP_BUILD)]} { set build [file normalize $::env(TOP_BUILD)] }
 source $root/flow/common/procs.tcl
 source $root/flow/top/routing.tcl
+source $root/flow/top/clock.tcl
 
 # kit and lane views, slow and fast corners
 foreach lef {asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef} {
@@ -52,6 +53,11 @@ report_stage $build/5_1_groute
 # the extracted wires after detailed routing. Setup repair made on it lengthened those nets, and a design repair
 # rebuffered 7,500 of them as long wires, so setup and limits are judged and repaired on the routed top.
 global_route -start_incremental
+
+# the lane taps again on the global routes, which read the top's tree later than the placement did
+balance_lanes func_slow $::env(LANE_LIB) $build/5_route.balance.rpt \
+    {global_route -end_incremental; estimate_parasitics -global_routing; global_route -start_incremental}
+
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin 10 -hold_missed_only
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]

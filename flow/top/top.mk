@@ -11,7 +11,7 @@ TOP_SOURCES = rtl/ieu_pkg.sv rtl/ieu_clock_gate.sv rtl/ieu_dispatch.sv rtl/ieu_t
 TOP_SDC = constraints/ieu_func.sdc constraints/ieu_shift.sdc
 TOP_FLOW = flow/common/procs.tcl flow/common/scan.tcl flow/top/ports.tcl
 # The lane's views enter each stamp by content, not as prerequisites, so that building the top never rebuilds the
-# lane; a new lane view still reruns every top step that reads it.
+# lane; a new lane view reruns every top step, since each one times the lane through them.
 LANE_VIEWS_HASH = $(shell sha256sum $(LANE_LEF) $(LANE_LIB) $(LANE_FAST_LIB) | cut -c1-16)
 
 TOP_LAYOUT = TOP_BUILD=$(TOP) LANE_LEF=$(abspath $(LANE_LEF)) LANE_LIB=$(abspath $(LANE_LIB)) LANE_FAST_LIB=$(abspath $(LANE_FAST_LIB))
@@ -43,7 +43,7 @@ $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.stamp
 
 # power grid up to M9, bump landings and their source points
 $(TOP)/3_grid.stamp: $(TOP)/2_floorplan.odb flow/top/grid.tcl flow/common/grid.tcl $(TOP_FLOW) FORCE
-	$(call stamp,$(TOOL_VERSIONS))
+	$(call stamp,$(TOOL_VERSIONS) $(LANE_VIEWS_HASH))
 
 $(TOP)/3_grid.odb: $(TOP)/3_grid.stamp
 	$(TOP_LAYOUT) $(call layout,flow/top/grid.tcl,$(TOP)/3_grid.log)
@@ -53,7 +53,7 @@ $(TOP)/3_grid.sources.toml: $(TOP)/3_grid.odb
 
 # placement around the fixed lanes, the top's chains, repair at the slow corner
 $(TOP)/4_place.stamp: $(TOP)/3_grid.odb flow/top/place.tcl $(TOP_FLOW) $(TOP_SDC) FORCE
-	$(call stamp,$(TOOL_VERSIONS))
+	$(call stamp,$(TOOL_VERSIONS) $(LANE_VIEWS_HASH))
 
 $(TOP)/4_place.odb: $(TOP)/4_place.stamp
 	$(TOP_LAYOUT) $(call layout,flow/top/place.tcl,$(TOP)/4_place.log)
@@ -62,35 +62,35 @@ $(TOP)/4_place.odb: $(TOP)/4_place.stamp
 
 $(TOP)/4_place.v $(TOP)/4_place.def $(TOP)/4_place.chains.txt: $(TOP)/4_place.odb
 
-.PHONY: cts-top route-top gds-top signoff-top
+.PHONY: cts-top route-top gds-top signoff-top report-top-clock
 
 cts-top: $(TOP)/4_cts.odb
 route-top: $(TOP)/final.def
 gds-top: $(TOP)/final.gds
 
 # designed clock trunk to the lanes, the register tree balanced against it, repair in both modes at both corners
-$(TOP)/4_cts.stamp: $(TOP)/4_place.odb flow/top/cts.tcl $(TOP_FLOW) $(TOP_SDC) FORCE
-	$(call stamp,$(TOOL_VERSIONS))
+$(TOP)/4_cts.stamp: $(TOP)/4_place.odb flow/top/cts.tcl flow/top/clock.tcl $(TOP_FLOW) $(TOP_SDC) FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(LANE_VIEWS_HASH))
 
 $(TOP)/4_cts.odb: $(TOP)/4_cts.stamp
-	rm -f $(TOP)/4_cts.scenes.rpt
+	rm -f $(TOP)/4_cts.scenes.rpt $(TOP)/4_cts.balance.rpt
 	$(TOP_LAYOUT) $(call layout,flow/top/cts.tcl,$(TOP)/4_cts.log)
 	$(call log_check,$(TOP)/4_cts.log)
 	@$(call log_excerpt,$(TOP)/4_cts.log)
-	@cat $(TOP)/4_cts.trunk.rpt $(TOP)/4_cts.scenes.rpt $(TOP)/4_cts.area.rpt $(TOP)/4_cts.vt.rpt
+	@cat $(TOP)/4_cts.trunk.rpt $(TOP)/4_cts.balance.rpt $(TOP)/4_cts.scenes.rpt $(TOP)/4_cts.area.rpt $(TOP)/4_cts.vt.rpt
 
 # global and detailed routing on M2 to M7, then an ECO round only where the routed top still misses
-$(TOP)/5_route.stamp: $(TOP)/4_cts.odb flow/top/route.tcl flow/top/eco.tcl flow/top/routing.tcl flow/common/extract.tcl $(TOP_FLOW) $(TOP_SDC) FORCE
-	$(call stamp,$(TOOL_VERSIONS))
+$(TOP)/5_route.stamp: $(TOP)/4_cts.odb flow/top/route.tcl flow/top/clock.tcl flow/top/eco.tcl flow/top/routing.tcl flow/common/extract.tcl $(TOP_FLOW) $(TOP_SDC) FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(LANE_VIEWS_HASH))
 
 $(TOP)/final.def: $(TOP)/5_route.stamp
-	rm -f $(TOP)/5_route.scenes.rpt $(TOP)/6_eco.scenes.rpt
+	rm -f $(TOP)/5_route.scenes.rpt $(TOP)/5_route.balance.rpt $(TOP)/6_eco.scenes.rpt
 	$(TOP_LAYOUT) $(call layout,flow/top/route.tcl,$(TOP)/5_route.log)
 	$(TOP_LAYOUT) $(call layout,flow/top/eco.tcl,$(TOP)/6_eco.log)
 	$(TOP_LAYOUT) ECO_FINISH=1 $(call layout,flow/top/eco.tcl,$(TOP)/6_eco.finish.log)
 	$(call log_check,$(TOP)/5_route.log $(TOP)/6_eco.log $(TOP)/6_eco.finish.log)
 	@$(call log_excerpt,$(TOP)/5_route.log $(TOP)/6_eco.log $(TOP)/6_eco.finish.log)
-	@cat $(TOP)/5_route.congestion.rpt $(TOP)/6_eco.scenes.rpt $(TOP)/6_eco.area.rpt
+	@cat $(TOP)/5_route.congestion.rpt $(TOP)/5_route.balance.rpt $(TOP)/6_eco.scenes.rpt $(TOP)/6_eco.area.rpt
 	@grep -h "^eco: " $(TOP)/6_eco.log $(TOP)/6_eco.finish.log
 
 $(TOP)/final.odb $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.def
@@ -130,6 +130,16 @@ $(TOP)/final.gds: $(TOP)/6_gds.stamp
 	$(PYTHON_EXE) -c "$$merge_top_gds" $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt $(TOP)/final.def $@ \
 	    "$(KIT_LEF) $(abspath $(LANE_LEF))" "$(KIT_GDS)" "$(abspath $(LANE)/final.gds)"
 
+# where the routed top's clock skew lies: the top's registers by module, the lanes' pins and registers
+# It reads what the top's last route left and never routes it again.
+report-top-clock:
+	@test -f $(TOP)/final.odb -a -f $(TOP)/final.spef || { echo "clock report: no routed top in $(TOP)"; exit 1; }
+	for corner in ss ff; do \
+	  $(TOP_LAYOUT) CLOCK_CORNER=$$corner CLOCK_REPORT=$(TOP)/clock.$$corner.rpt \
+	    $(call timing_session,flow/top/clock_report.tcl,$(TOP)/clock.$$corner.log) || { tail -n 15 $(TOP)/clock.$$corner.log; exit 1; }; \
+	  cat $(TOP)/clock.$$corner.rpt; \
+	done
+
 # the whole sign-off of the routed cluster; its levels check reads the lane's own run
 signoff-top: $(TOP)/final.def $(TOP)/final.gds
-	signoff run signoff/ieu.toml --out build/signoff/ieu-full -j 8
+	signoff run signoff/ieu.toml --out build/signoff/ieu-full -j 8 $(SIGNOFF_FLAGS)
