@@ -1,6 +1,7 @@
 include tools/tools.mk
 include flow/top/top.mk
 include tests/signoff/checks.mk
+include flow/views.mk
 
 LANE ?= build/ieu_lane
 IQ_DEPTH ?=
@@ -184,9 +185,10 @@ compare-lane-views: $(LANE)/views/ieu_lane.lef flow/lane/compare_views.tcl flow/
 	done
 	python3 flow/lane/compare_views.py table $(COMPARE)/slack ss ff | tee $(COMPARE)/table.txt
 
-# the whole sign-off of the routed lane
+# the whole sign-off of the routed lane; SIGNOFF_FLAGS=--release for the release bars, --record to renew the figures
+SIGNOFF_FLAGS ?=
 signoff-lane: $(LANE)/final.def $(LANE)/final.gds
-	signoff run signoff/ieu_lane.toml --out build/signoff/ieu_lane -j 8
+	signoff run signoff/ieu_lane.toml --out build/signoff/ieu_lane -j 8 $(SIGNOFF_FLAGS)
 
 # the lane clock rule of the interface, which the ports never show: the bench with a probe in each lane's clock
 # gate, on the RTL and on two faulty copies that keep a lane clocked while it is disabled and empty
@@ -202,15 +204,23 @@ check-lane-clock-bad:
 	  [ $$status -ne 0 ] && grep -q "clock ran while the lane is disabled and empty" build/checks/lane_clock.$$mutant.log || exit 1; \
 	done
 
+# the small pictures of the routed layouts that the README shows
+.PHONY: pictures
+pictures:
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP)/final.def PICTURE_LEFS="$(abspath $(LANE_LEF))" PICTURE_RESOLUTION=0.83 \
+	  PICTURE_OUT=doc/images/ieu.png openroad -no_splash -exit flow/common/picture.tcl > build/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LANE)/final.def PICTURE_RESOLUTION=0.245 PICTURE_OUT=doc/images/ieu_lane.png \
+	  openroad -no_splash -exit flow/common/picture.tcl >> build/picture.log 2>&1
+
 # every check of a landing
 .PHONY: check
 check:
 	bash tests/run_checks.sh
 
-# every level from a clean checkout to GDS, the sign-off of each and the project's own checks
+# every level from a clean checkout to GDS, the sign-off of each, the project's own checks, and the hand-off views and reports
 .PHONY: signoff
 signoff:
-	@failed=""; for target in signoff-lane views-lane signoff-top check-top-routed own-checks; do \
+	@failed=""; for target in signoff-lane views-lane signoff-top check-top-routed own-checks views views-compare reports; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
