@@ -220,7 +220,7 @@ check:
 # every level from a clean checkout to GDS, the sign-off of each, the project's own checks, and the hand-off views and reports
 .PHONY: signoff
 signoff:
-	@failed=""; for target in signoff-lane views-lane signoff-top check-top-routed own-checks views views-compare reports; do \
+	@failed=""; for target in signoff-lane views-lane signoff-top check-top-routed own-checks views views-compare views-compare-bad views-abstract-bad views-match-bad reports; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
