@@ -41,3 +41,7 @@ NETLIST_SIMULATOR = poppy sim -nospecify --threads 8 --top {top} -f {files}
 
 # $(call timing_session,SCRIPT,LOG): a layout session whose exit status the caller judges
 timing_session = laypnr -threads $(LAYOUT_THREADS) -exit -no_splash $(1) > $(2) 2>&1
+
+# the netlist simulator with every register started from a drawn value ({seed} picks the draw), for the IR check's
+# activity
+NETLIST_SIMULATOR_RANDOM_START = poppy sim -nospecify -initreg random:{seed} --threads 4 --top {top} -f {files}
