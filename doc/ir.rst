@@ -7,81 +7,172 @@ workload. The drop is judged at the typical corner (TT, 0.7 V), because that is 
 power and judges the drop of each level, and the specification names no other corner for this limit. The limit is
 therefore 21 mV on VDD and on VSS.
 
-Assembly
---------
+The limit is shared between the levels, since their drops add. The floorplan gives 0.6% to the inside of a lane and
+1.8% to the path from the bumps to the lane pins and the top's cells, at workload power, which is 0.75% and 2.25% at
+1.25 times.
 
-The cluster is analysed in two levels whose drops add. The top's analysis carries each lane as one load at its M6
-pins, and the lane's own analysis carries the cells of one lane from the points where the top feeds it. Both use the
-OpenROAD grid analysis (``analyze_power_grid`` with ``-vsrc``), one rail at a time.
-
-.. list-table::
-   :header-rows: 1
-
-   * - step
-     - database
-     - load
-     - feed
-   * - top
-     - the top's DEF with the lane abstract
-     - every top cell at 1.25 times its workload power, each lane at 1.25 times the lane's power
-     - the M9 points under each bump landing of the rail, written by the grid stage (270 per rail), each taken as a
-       1.6 um square, the width of a landing's bar
-   * - lane
-     - the routed lane's DEF
-     - every cell at 1.25 times its workload power
-     - the M6 to M7 vias of the rail over the lane whose pins drop most in the top's analysis (105 per rail), in
-       the lane's own coordinates
-
-The drop of a rail is the larger of the worst top cell and the worst lane's pin drop plus the worst drop inside that
-lane. The analysis joins all M6 pin shapes of a lane to one load node through 1 mOhm, so a lane's pin drop is close
-to the mean over its feeds, and the spread between the feeds is left to the lane's own analysis. Adding the worst
-pin drop to the worst cell inside the lane overstates the drop slightly, since the two need not lie at the same
-feed.
+Load
+----
 
 Power comes from the testbench's sustained run (``+test=workload``) on the top netlist and eight copies of the lane
-netlist, in the simulator with the kit's cell models. The run must end in ``BENCH PASS``. The nets of the top and of
-``u_lane0`` are recorded and read onto the cell pins they reach, and each instance's power is computed at TT. The
-wires of each level come from its extracted parasitics, or from an estimate by placement while the top is only
-placed. Lane 0's power stands for every lane, because the workload issues on all eight lanes alike.
+netlist, in the simulator with the kit's cell models. Each run must end in ``BENCH PASS``. The nets of the top and of
+``u_lane0`` are recorded and read onto the cell pins they reach, and each instance's power is computed at TT with the
+level's extracted parasitics and its clocks propagated through the tree. Lane 0's power stands for every lane,
+because the workload issues on all eight lanes alike.
+
+Registers that the workload never writes keep their start state for the whole run. Started unknown, they hide the
+toggling of every gate behind them, so the simulator draws a start value for each register. The workload runs three
+times, with draws 1, 2 and 3, and each instance is loaded with the most power it takes in any of the three runs.
+
+The top's power session reads the lane as its pins and their capacitance only. The lane's timing view gives its
+outputs clock-to-output arcs without a register behind them, and with that view loaded the power engine gave no
+activity to any pin that a lane output reaches, whatever the workload had recorded there.
+
+The load is compared, instance by instance, with the sign-off command's power run of the same layouts and workload.
+The check fails when an instance's workload power falls more than 1 uW below the sign-off's, or when the shortfalls of
+a level add up to more than 0.5% of its power. The remaining shortfalls come from the start state of registers that
+the workload never writes, which the sign-off's simulator draws differently, so that some gates stand still in one
+run and toggle in the other. At 1 uW an instance draws about 1.4 uA, which moves no node of the grid measurably.
+
+.. list-table:: Workload power at TT, before and after the corrections
+   :header-rows: 1
+
+   * - level
+     - former check
+     - lane as pins, clocks propagated
+     - register start drawn once
+     - most of three draws
+     - sign-off's power run
+   * - top cells
+     - 24.52 mW
+     - 34.66 mW
+     - 34.98 mW
+     - 35.08 mW
+     - 34.74 mW
+   * - one lane
+     - 7.71 mW
+     - 7.69 mW
+     - 8.97 mW
+     - 9.02 mW
+     - 8.93 mW
+   * - cluster
+     - 86.2 mW
+     - 96.2 mW
+     - 106.7 mW
+     - 107.2 mW
+     - 106.2 mW
+
+The last load is 1.0% above the sign-off's figure at the top and 0.9% above it in the lane. The sign-off's cluster
+column adds the top's cells and eight times the lane's own run. The top's own sign-off run counts each lane at the
+9.14 mW that its configuration states, and gives 107.86 mW. Of 160,471 top instances 4,900 stay below the sign-off's
+power, by 14.6 uW in all (0.04%), and of 51,216 lane instances 1,660, by 6.9 uW (0.08%). None is more than 1 uW
+below. The largest gap is 0.71 uW, an OR gate of the top behind a register of the redirect pick that holds its start
+value. Propagating the clocks changes the totals by less than 0.2%, but it removes 44 uW of the top's shortfall and
+11 uW of the lane's, nearly all on clock-tree cells and flops.
+
+Flat analysis
+-------------
+
+The drop of each rail is taken on the cluster flat. A flat layout is written from the top's DEF and the lane's DEF:
+the components and the VDD and VSS special wiring of every lane are placed as the top places the lane (lanes 0, 2, 4
+and 6 mirrored, FN, the others N), under names prefixed with the lane instance (``u_lane5/...``), beside the top's own
+cells and grid. The lane's vias keep their shapes under names of their own, since both levels write generated via
+names. Every cell's supply pins join the rail of their name.
+
+The flat layout is fed at the M9 points under each bump landing of the rail, written by the grid stage (270 per
+rail, 18 for each of the 15 bumps of a rail), each taken as a 1.6 um square, the width of a landing's bar. Every
+instance draws 1.25 times its load, and the OpenROAD grid analysis (``analyze_power_grid`` with ``-vsrc``) solves one
+rail at a time.
 
 Wire and via resistance is the platform's RC data, given there in kilohm per um of minimum width and kilohm per cut
 and converted to ohm per square and ohm per cut. M8 and M9 are missing there and take M7's 0.40 ohm per square.
 
+The report names, for each rail, the worst powered instance, its drop, the bumps of the rail within 75 um of it, the
+load and a drop map (``flat.VDD.png`` and ``flat.VSS.png``). The map shows the largest drop in each square micron,
+blue at none and red at the rail's worst, with the landing points in black and the worst instance under a white
+cross. The report also gives the SHA-256 of the SPECIALNETS section of the top's and the lane's DEF, so that the
+grid analysed can be matched with the grid that timing was signed off on.
+
+Level shares
+------------
+
+The shares are checked by two analyses. The top's analysis carries each lane as one load at its M6 pins, joined to
+them through 1 mOhm, and the lane's own analysis carries the cells of one lane fed at the M6 to M7 vias over the lane
+whose pins drop most in the top's analysis (231 per rail), in the lane's own coordinates. The top's part is the larger
+of its worst cell and its worst lane pins, and the lane's part is the worst cell inside that lane.
+
+Joined through one node, a lane's pins drop by about the mean over its feeds, and the lane's own analysis takes its
+feeds as ideal. The sum of the two parts is therefore no bound on the flat drop. A lane whose busiest cells lie
+under the feeds that are farthest from a bump drops more than the sum says. On this layout the sum happens to lie
+above the flat figure, by 0.79 mV on VDD and 1.01 mV on VSS. The check judges the limit on the flat figure and the
+shares on the two analyses.
+
 Results
 -------
 
-The figures below come from the routed lane and the routed top of run 024, with extracted parasitics at both
-levels, at 1.25 times a workload power of 86.2 mW (24.5 mW in the top's cells and 7.71 mW in each lane).
+The figures below come from the routed lane (``build/ieu_lane/final.def`` of 13:08) and the routed top of run 024
+(``build/ieu/final.def`` of 16:10, the layout that run 024's sign-off read), with the check's scripts of this
+revision. The sign-off's power runs were made for this comparison on the same two layouts.
 
-.. list-table::
+.. list-table:: Flat drop at 1.25 times the workload power (134.0 mW)
+   :header-rows: 1
+
+   * - rail
+     - worst drop
+     - worst instance
+     - bumps within 75 um
+     - mean drop
+   * - VDD
+     - 13.47 mV (1.92%)
+     - ``u_lane5/rebuffer2526``
+     - 1, the nearest 65.8 um away
+     - 3.80 mV
+   * - VSS
+     - 10.53 mV (1.50%)
+     - ``u_lane0/rebuffer1248``
+     - 2, the nearest 50.4 um away
+     - 3.29 mV
+
+.. list-table:: Level shares at 1.25 times the workload power
    :header-rows: 1
 
    * - rail
      - worst top cell
      - worst lane pins
      - inside that lane
-     - cluster
-     - worst instance
+     - top part
+     - lane part
+     - sum of parts
    * - VDD
-     - 9.87 mV
-     - 8.24 mV (``u_lane5``)
-     - 4.25 mV
-     - 12.49 mV (1.78%)
-     - ``u_lane5/rebuffer1048``
+     - 10.38 mV
+     - 9.68 mV (``u_lane5``)
+     - 4.57 mV
+     - 1.48% of 2.25%
+     - 0.65% of 0.75%
+     - 14.26 mV
    * - VSS
-     - 9.62 mV
-     - 5.60 mV (``u_lane0``)
-     - 4.58 mV
-     - 10.18 mV (1.45%)
-     - ``u_lane0/rebuffer1248``
+     - 9.85 mV
+     - 6.58 mV (``u_lane0``)
+     - 4.96 mV
+     - 1.41% of 2.25%
+     - 0.71% of 0.75%
+     - 11.54 mV
 
-Both rails are within the specification's 3%. The lane budgets and the floorplan share it out as 0.6% inside the
-lane and 1.8% from the bumps to the lane pins and the top's cells, at workload power, which is 0.75% and 2.25% at
-1.25 times. The top's part is at most 1.41% (VDD, at a port buffer at the north edge of the east spine) and the
-lane's part at most 0.65% (VSS), so each level stays within its share. Current density is not judged.
+Both rails are within the specification's 3%, and each level within its share. The worst VDD cell lies in the
+mirrored east lane, near the die's east edge, where the last bump column is VSS and the nearest VDD bump is 66 um
+away. The lane's VSS part leaves 0.04% of its share. Current density is not judged.
 
 Running
 -------
 
-``make check-ir`` runs the workload, the power of each level and both analyses, and writes the report to
-``build/checks/ir/grid/ir.rpt``. It fails when either rail passes 3%.
+``make check-ir`` runs the workload three times, the power of each level, the comparison with the sign-off's power
+runs (``build/signoff/ieu-full`` and ``build/signoff/ieu_lane``, so the sign-off runs first), the flat analysis and
+the level analyses, and writes the reports to ``build/checks/ir/power/compare.rpt`` and
+``build/checks/ir/grid/ir.rpt``. It fails when a rail passes 3%, a level passes its share, or the load falls short
+of the sign-off's. The simulator's command with a drawn start state, ``NETLIST_SIMULATOR_RANDOM_START``, comes from
+``tools/tools.mk``. The check took 15 minutes here, of which the flat analysis took 8 minutes and 4.3 GB.
+
+``make check-ir-bad`` passes only when the check fails twice. The load derated to 0.8, as the check's own load once
+was, must fall short of the sign-off's power runs by more than 0.5% at each level (it falls short by 19.7% at the top
+and 19.4% in the lane). The flat analysis fed at one point a rail, at the die's lower left corner, must then drop past
+the limit (239 mV on VDD and 328 mV on VSS). It takes 8 minutes once the load is built.

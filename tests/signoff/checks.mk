@@ -133,31 +133,51 @@ check-flat-timing-bad: checks-inputs
 	  grep -h "^flat " $(CHECKS)/bad/flat.log; \
 	  [ $$status -ne 0 ] && grep -q "^flat timing: negative slack" $(CHECKS)/bad/flat.log
 
-# static IR drop of the assembled cluster: workload activity, power per instance, then the grids
-$(CHECKS)/ir/activity/workload.vcd: $(CHECK_INPUTS)/lane.v $(CHECK_INPUTS)/top.v $(CHECK_MODELS) tb/ieu_tb.sv \
+# static IR drop of the assembled cluster: workload activity from several start states, power per instance, the
+# grid flat and by level
+IR_SEEDS = 1 2 3
+IR_OPENROAD = openroad -threads 4 -no_splash -exit {script}
+IR_SIGNOFF_TOP ?= build/signoff/ieu-full/power/instances.tsv
+IR_SIGNOFF_LANE ?= build/signoff/ieu_lane/power/instances.tsv
+IR_VCDS = $(foreach seed,$(IR_SEEDS),$(CHECKS)/ir/activity/seed$(seed)/workload.vcd)
+
+$(CHECKS)/ir/activity/seed%/workload.vcd: $(CHECK_INPUTS)/lane.v $(CHECK_INPUTS)/top.v $(CHECK_MODELS) tb/ieu_tb.sv \
     tests/cases/workload.vec $(CHECK_SCRIPTS)/ir_activity.py
+	@[ -n "$(NETLIST_SIMULATOR_RANDOM_START)" ] || { echo "activity: no NETLIST_SIMULATOR_RANDOM_START"; exit 1; }
 	python3 $(CHECK_SCRIPTS)/ir_activity.py --lane-netlist $(CHECK_INPUTS)/lane.v --top-netlist $(CHECK_INPUTS)/top.v \
 	  --bench tb/ieu_tb.sv --package rtl/ieu_pkg.sv --models $(CHECK_MODELS) \
-	  --simulator "$(NETLIST_SIMULATOR)" --work $(CHECKS)/ir/activity
+	  --simulator "$(NETLIST_SIMULATOR_RANDOM_START)" --seed $* --work $(CHECKS)/ir/activity/seed$*
 
-IR_LAYOUT = --openroad "$(CHECK_OPENROAD)" --lane-def $(CHECK_INPUTS)/lane.def --lane-lef $(CHECK_INPUTS)/lane.lef \
-    --top-def $(CHECK_INPUTS)/top.def
+IR_LAYOUT = --openroad "$(IR_OPENROAD)" --lane-def $(CHECK_INPUTS)/lane.def --lane-lef $(CHECK_INPUTS)/lane.lef \
+    --top-def $(CHECK_INPUTS)/top.def $(addprefix --cell-lef ,$(CHECK_CELL_LEF))
 
-$(CHECKS)/ir/power/top.tsv: $(CHECKS)/ir/activity/workload.vcd $(CHECK_INPUTS)/lane.def $(CHECK_INPUTS)/top.def \
-    $(CHECK_SCRIPTS)/ir_power.tcl
-	python3 $(CHECK_SCRIPTS)/ir_report.py power $(IR_LAYOUT) --work $(CHECKS)/ir/power \
-	  --vcd $(CHECKS)/ir/activity/workload.vcd --lane-spef $(CHECK_INPUTS)/lane_tt.spef \
-	  --lane-lib $(CHECK_INPUTS)/lane_tt.lib --lane-sdc constraints/ieu_lane_func.sdc --top-sdc constraints/ieu_func.sdc \
-	  --top-spef "$(CHECK_TOP_SPEF)"
+$(CHECKS)/ir/power/top.tsv: $(IR_VCDS) $(CHECK_INPUTS)/lane.def $(CHECK_INPUTS)/top.def $(CHECK_SCRIPTS)/ir_power.tcl \
+    $(CHECK_SCRIPTS)/ir_report.py
+	python3 $(CHECK_SCRIPTS)/ir_report.py power $(IR_LAYOUT) --work $(CHECKS)/ir/power $(addprefix --vcd ,$(IR_VCDS)) \
+	  --lane-spef $(CHECK_INPUTS)/lane_tt.spef --lane-lib $(CHECK_INPUTS)/lane_tt.lib \
+	  --lane-sdc constraints/ieu_lane_func.sdc --top-sdc constraints/ieu_func.sdc --top-spef "$(CHECK_TOP_SPEF)"
 
+# the load against the sign-off's power run of the same layouts, then the drop
 check-ir: checks-inputs
 	@$(CHECKS_MAKE) CHECK_SNAPSHOT=keep $(CHECKS)/ir/power/top.tsv
+	@status=0; \
+	python3 $(CHECK_SCRIPTS)/ir_report.py compare --power $(CHECKS)/ir/power \
+	  --signoff-top $(IR_SIGNOFF_TOP) --signoff-lane $(IR_SIGNOFF_LANE) || status=1; \
 	python3 $(CHECK_SCRIPTS)/ir_report.py grid $(IR_LAYOUT) --work $(CHECKS)/ir/grid --power $(CHECKS)/ir/power \
-	  --sources $(CHECK_INPUTS)/top.sources.toml
+	  --sources $(CHECK_INPUTS)/top.sources.toml || status=1; \
+	exit $$status
 
+# one source point a rail, and a load derated to 0.8 as the check's own load once was
 check-ir-bad: checks-inputs
 	@$(CHECKS_MAKE) CHECK_SNAPSHOT=keep $(CHECKS)/ir/power/top.tsv
 	@mkdir -p $(CHECKS)/bad
+	@python3 $(CHECK_SCRIPTS)/ir_report.py compare --power $(CHECKS)/ir/power --derate 0.8 \
+	  --signoff-top $(IR_SIGNOFF_TOP) --signoff-lane $(IR_SIGNOFF_LANE) > $(CHECKS)/bad/ir_power.log 2>&1; \
+	  status=$$?; cat $(CHECKS)/bad/ir_power.log; \
+	  [ $$status -ne 0 ] && grep -q "^IR POWER FAIL" $(CHECKS)/bad/ir_power.log && \
+	  grep -q "^top: the shortfall passes" $(CHECKS)/bad/ir_power.log
 	@python3 $(CHECK_SCRIPTS)/ir_report.py grid $(IR_LAYOUT) --work $(CHECKS)/bad/ir --power $(CHECKS)/ir/power \
-	  --sources tests/cases/ir_bad.sources.toml > $(CHECKS)/bad/ir.log 2>&1; status=$$?; cat $(CHECKS)/bad/ir.log; \
-	  [ $$status -ne 0 ] && grep -q "^IR FAIL" $(CHECKS)/bad/ir.log
+	  --sources tests/cases/ir_bad.sources.toml --method flat > $(CHECKS)/bad/ir.log 2>&1; status=$$?; \
+	  cat $(CHECKS)/bad/ir.log; \
+	  [ $$status -ne 0 ] && grep -q "^IR FAIL" $(CHECKS)/bad/ir.log && \
+	  grep -q "^FIGURE ir_drop_VDD_pct .* (limit" $(CHECKS)/bad/ir.log

@@ -56,9 +56,7 @@ def pin_header(variables, nets):
         identifier = variables[net][0]
         for instance, pin in pins:
             by_instance[instance].append((pin, identifier))
-    for name, (identifier, declaration) in variables.items():
-        if " [" in declaration or name not in nets:
-            lines.append(declaration)
+    lines += [declaration for _, declaration in variables.values()]
     for instance, pins in by_instance.items():
         lines.append(f"$scope module {instance} $end")
         lines += [f"$var wire 1 {identifier} {pin} $end" for pin, identifier in pins]
@@ -75,7 +73,8 @@ def main():
     parser.add_argument("--test", default="workload")
     parser.add_argument("--lane", default="u_lane0", help="the lane whose activity is recorded")
     parser.add_argument("--models", required=True)
-    parser.add_argument("--simulator", required=True, help="command with {top} and {files}")
+    parser.add_argument("--simulator", required=True, help="command with {top}, {files} and {seed}")
+    parser.add_argument("--seed", type=int, required=True, help="draws the registers' start state")
     parser.add_argument("--work", required=True)
     arguments = parser.parse_args()
 
@@ -97,7 +96,12 @@ def main():
         "  end", "", "endmodule", ""]))
     files = [arguments.models, arguments.package, arguments.lane_netlist, arguments.top_netlist, arguments.bench,
              wrapper]
-    status, log = simulate(arguments.simulator, "activity_tb", files, work, work / f"{arguments.test}.log",
+    # Registers that the workload never writes keep their start state, and an unknown one would hide the toggling of
+    # every gate behind it, so the run starts each register from a drawn value as silicon starts from some value.
+    if "{seed}" not in arguments.simulator:
+        sys.exit("activity: the simulator command has no {seed}, so every register would start unknown")
+    simulator = arguments.simulator.replace("{seed}", str(arguments.seed))
+    status, log = simulate(simulator, "activity_tb", files, work, work / f"{arguments.test}.log",
                            cwd=pathlib.Path.cwd(), plusargs=[f"+test={arguments.test}"])
     print("\n".join(line for line in log.splitlines() if line.startswith(("FIGURE", "BENCH"))))
     if status != 0 or "BENCH PASS" not in log or not nets_vcd.is_file():

@@ -12,14 +12,20 @@ foreach vt {LVT SLVT} {
         read_liberty $platform/lib/NLDM/asap7sc7p5t_$name
     }
 }
+# The lane's timing view gives its outputs clock-to-output arcs without a register behind them, and the power
+# engine then leaves every pin that those outputs reach without activity, even where the workload recorded it.
+# The top reads the lane as its pins and their capacitance only.
 if {[info exists ::env(IR_LANE_LEF)]} {
     read_lef $::env(IR_LANE_LEF)
-    read_liberty $::env(IR_LANE_LIB)
+    read_liberty $::env(IR_LANE_PINS_LIB)
 }
 
 read_def $::env(IR_DEF)
 read_sdc $::env(IR_SDC)
+
+# a routed level has its clock tree, so the clock pins see the tree's slews rather than ideal edges
 if {$::env(IR_SPEF) ne ""} {
+    set_propagated_clock [all_clocks]
     read_spef $::env(IR_SPEF)
     set wires "extracted"
 } else {
@@ -53,4 +59,5 @@ foreach inst [get_cells *] {
     }
 }
 close $file
+report_power
 puts [format "power: %.3f mW in the cells of %s, wires %s" [expr {1e3 * $total}] [[ord::get_db_block] getName] $wires]

@@ -1,27 +1,43 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import math
 import os
 import pathlib
+import re
 import shlex
+import struct
 import subprocess
 import sys
 import tomllib
+import zlib
 
 HERE = pathlib.Path(__file__).resolve().parent
 RAILS = ("VDD", "VSS")
+LANES = 8
 LANE_FEED_SIZE_UM = 0.5
+BUMP_PITCH_UM = 50.0
 
 
-def run_session(template, script, environment, log):
+def start_session(template, script, environment, log):
     command = [word.format(script=HERE / script) for word in shlex.split(template)]
     with open(log, "w") as out:
-        result = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, env={**os.environ, **environment})
+        process = subprocess.Popen(command, stdout=out, stderr=subprocess.STDOUT, env={**os.environ, **environment})
+    return process, log
+
+
+def finish_session(started, script):
+    process, log = started
+    process.wait()
     text = pathlib.Path(log).read_text()
-    if result.returncode != 0:
+    if process.returncode != 0:
         print("\n".join(text.splitlines()[-15:]))
         sys.exit(f"ir: {script} failed ({log})")
     return text
+
+
+def run_session(template, script, environment, log):
+    return finish_session(start_session(template, script, environment, log), script)
 
 
 def require(*paths):
@@ -30,22 +46,62 @@ def require(*paths):
             sys.exit(f"ir: missing {path}")
 
 
+# the lane's pins and their capacitance, without the timing groups that hide the top's activity
+def pins_liberty(source, out):
+    text = pathlib.Path(source).read_text()
+    kept = []
+    position = 0
+    for match in re.finditer(r"\btiming\s*\(\s*\)\s*\{", text):
+        if match.start() < position:
+            continue
+        kept.append(text[position:match.start()])
+        depth = 0
+        index = match.end() - 1
+        while True:
+            if text[index] == "{":
+                depth += 1
+            elif text[index] == "}":
+                depth -= 1
+                if depth == 0:
+                    break
+            index += 1
+        position = index + 1
+    kept.append(text[position:])
+    if len(kept) < 2:
+        sys.exit(f"ir: no timing groups in {source}")
+    pathlib.Path(out).write_text("".join(kept))
+
+
+# The workload runs from several start states of the registers, and each instance is loaded with the most that
+# it draws in any of them.
 def power(arguments):
     require(arguments.lane_def, arguments.top_def, arguments.lane_spef, arguments.lane_lef, arguments.lane_lib,
-            arguments.vcd, arguments.top_spef)
+            arguments.top_spef, *arguments.vcd)
     work = pathlib.Path(arguments.work)
     work.mkdir(parents=True, exist_ok=True)
-    common = {"IR_VCD": arguments.vcd, "IR_MIN_ANNOTATED": str(arguments.min_annotated)}
-    lane = run_session(arguments.openroad, "ir_power.tcl", {
-        **common, "IR_DEF": arguments.lane_def, "IR_SDC": arguments.lane_sdc, "IR_SPEF": arguments.lane_spef,
-        "IR_SCOPE": f"{arguments.scope}/{arguments.lane}", "IR_POWER_OUT": str(work / "lane.tsv")},
-        work / "lane.log")
-    top = run_session(arguments.openroad, "ir_power.tcl", {
-        **common, "IR_DEF": arguments.top_def, "IR_SDC": arguments.top_sdc, "IR_SPEF": arguments.top_spef or "",
-        "IR_LANE_LEF": arguments.lane_lef, "IR_LANE_LIB": arguments.lane_lib, "IR_SCOPE": arguments.scope,
-        "IR_POWER_OUT": str(work / "top.tsv")}, work / "top.log")
-    for text in (lane, top):
-        print("\n".join(line for line in text.splitlines() if line.startswith(("power:", "activity annotated"))))
+    pins_liberty(arguments.lane_lib, work / "lane_pins.lib")
+    levels = {
+        "lane": {"IR_DEF": arguments.lane_def, "IR_SDC": arguments.lane_sdc, "IR_SPEF": arguments.lane_spef,
+                 "IR_SCOPE": f"{arguments.scope}/{arguments.lane}"},
+        "top": {"IR_DEF": arguments.top_def, "IR_SDC": arguments.top_sdc, "IR_SPEF": arguments.top_spef or "",
+                "IR_LANE_LEF": arguments.lane_lef, "IR_LANE_PINS_LIB": str(work / "lane_pins.lib"),
+                "IR_SCOPE": arguments.scope}}
+    for level, settings in levels.items():
+        started = []
+        for run, vcd in enumerate(arguments.vcd, 1):
+            started.append(start_session(arguments.openroad, "ir_power.tcl", {
+                **settings, "IR_VCD": vcd, "IR_MIN_ANNOTATED": str(arguments.min_annotated),
+                "IR_POWER_OUT": str(work / f"{level}.run{run}.tsv")}, work / f"{level}.run{run}.log"))
+        largest = {}
+        for run, session in enumerate(started, 1):
+            text = finish_session(session, "ir_power.tcl")
+            print("\n".join(f"run {run} {line}" for line in text.splitlines()
+                            if line.startswith(("power:", "activity annotated"))))
+            for name, watts in read_power(work / f"{level}.run{run}.tsv").items():
+                largest[name] = max(watts, largest.get(name, 0.0))
+        (work / f"{level}.tsv").write_text("".join(f"{name}\t{watts!r}\n" for name, watts in largest.items()))
+        print(f"power: {1e3 * sum(largest.values()):.3f} mW in the {level}'s cells, each at its most of "
+              f"{len(arguments.vcd)} runs")
 
 
 def read_power(path):
@@ -59,54 +115,211 @@ def read_power(path):
     return watts
 
 
-# drop of every instance from its rail's supply, in volts
+# Each instance's workload power against the sign-off's own power run of the same layout. The two runs draw the start
+# state of the registers that the workload never writes differently, and the gates behind such a register toggle in
+# one run and stand still in the other, so a small shortfall is allowed for each instance and for the level's sum.
+def compare(arguments):
+    failed = False
+    lines = []
+    for level, signoff_path in (("top", arguments.signoff_top), ("lane", arguments.signoff_lane)):
+        require(signoff_path)
+        check = {name.replace("\\", ""): arguments.derate * watts for name, watts in
+                 read_power(pathlib.Path(arguments.power) / f"{level}.tsv").items()}
+        signoff = {}
+        with open(signoff_path) as file:
+            for row in csv.DictReader(file, delimiter="\t"):
+                if row["cell"] != "ieu_lane":
+                    signoff[row["instance"]] = float(row["total_w"])
+        unknown = [name for name in check if name not in signoff]
+        if unknown:
+            sys.exit(f"ir: {len(unknown)} instances of the {level} are not in {signoff_path} (first {unknown[0]}), "
+                     "so the sign-off's run is of another layout")
+        below = short = under_load = 0
+        beyond = []
+        for name, reference in signoff.items():
+            ours = check.get(name, 0.0)
+            under_load += arguments.scale * ours < reference
+            if ours < reference:
+                below += 1
+                short += reference - ours
+                if reference - ours > arguments.tolerance_w:
+                    beyond.append((reference - ours, name, ours, reference))
+        total = sum(check.values())
+        reference_total = sum(signoff.values())
+        lines.append(f"{level}: workload power {1e3 * total:.3f} mW here, {1e3 * reference_total:.3f} mW in the "
+                     f"sign-off's run; {below} of {len(signoff)} instances below it by {1e6 * short:.1f} uW in all "
+                     f"({100 * short / reference_total:.3f}%), {len(beyond)} by more than "
+                     f"{1e6 * arguments.tolerance_w:g} uW, {under_load} whose load at {arguments.scale:g} times "
+                     "stays below it")
+        largest = sorted(((reference - check.get(name, 0.0), name) for name, reference in signoff.items()),
+                         reverse=True)[:5]
+        for gap, name in largest:
+            if gap > 0:
+                lines.append(f"{level}: {name} {1e6 * check.get(name, 0.0):.4f} uW here, "
+                             f"{1e6 * signoff[name]:.4f} uW in the sign-off's run")
+        if short > arguments.tolerance_total_pct / 100.0 * reference_total:
+            lines.append(f"{level}: the shortfall passes {arguments.tolerance_total_pct:g}% of the level's power")
+            failed = True
+        failed |= bool(beyond)
+    lines.append("IR POWER FAIL" if failed else "IR POWER PASS")
+    (pathlib.Path(arguments.power) / f"compare{'' if arguments.derate == 1.0 else '.derated'}.rpt").write_text(
+        "\n".join(lines) + "\n")
+    print("\n".join(lines))
+    sys.exit(1 if failed else 0)
+
+
+# drop of every instance from its rail's supply, in volts, and where its pin is, in um
 def read_voltages(path, volts):
     require(path)
     drops = {}
+    places = {}
     with open(path) as file:
         for row in csv.DictReader(file):
             voltage = float(row["Voltage"])
             drops[row["Instance"]] = volts - voltage if volts else voltage
+            places[row["Instance"]] = (float(row["X location"]), float(row["Y location"]))
     if not drops:
         sys.exit(f"ir: {path} holds no instance")
-    return drops
+    return drops, places
 
 
-def grid(arguments):
-    require(arguments.sources, arguments.top_def, arguments.lane_def, arguments.lane_lef)
-    work = pathlib.Path(arguments.work)
-    work.mkdir(parents=True, exist_ok=True)
-    lane_watts = sum(read_power(pathlib.Path(arguments.power) / "lane.tsv").values())
-    top_cells = read_power(pathlib.Path(arguments.power) / "top.tsv")
-    top_watts = sum(top_cells.values())
-    volts = {"VDD": arguments.volts, "VSS": 0.0}
-
-    # bump landings: the only feed points of the cluster
-    with open(arguments.sources, "rb") as file:
+def write_sources(sources_path, work, size, volts):
+    with open(sources_path, "rb") as file:
         sources = tomllib.load(file)["power"]["sources"]
+    points = {}
     for rail in RAILS:
-        points = [point for point in sources.get(rail, []) if point[0] == "M9"]
-        if not points:
-            sys.exit(f"ir: {arguments.sources} has no M9 source on {rail}")
-        (work / f"top.{rail}.vsrc").write_text(
-            "".join(f"{x}, {y}, {arguments.source_size}, {volts[rail]}\n" for layer, x, y in points))
-        print(f"{rail}: {len(points)} source points on M9")
+        points[rail] = [(x, y) for layer, x, y in sources.get(rail, []) if layer == "M9"]
+        if not points[rail]:
+            sys.exit(f"ir: {sources_path} has no M9 source on {rail}")
+        (work / f"{rail}.vsrc").write_text("".join(f"{x}, {y}, {size}, {volts[rail]}\n" for x, y in points[rail]))
+        print(f"{rail}: {len(points[rail])} source points on M9")
+    return points
 
-    # the top with each lane as one load at its M6 pins
+
+# landing points closer than a quarter of the bump pitch belong to one bump
+def bumps(points):
+    groups = []
+    for x, y in sorted(points):
+        for group in groups:
+            if any(math.dist((x, y), other) < BUMP_PITCH_UM / 4 for other in group):
+                group.append((x, y))
+                break
+        else:
+            groups.append([(x, y)])
+    return [(sum(x for x, _ in group) / len(group), sum(y for _, y in group) / len(group), len(group))
+            for group in groups]
+
+
+def nearby_bumps(place, points):
+    found = sorted((math.dist(place, (x, y)), count) for x, y, count in bumps(points))
+    within = [(distance, count) for distance, count in found if distance <= 1.5 * BUMP_PITCH_UM]
+    return found[0][0], len(within), sum(count for _, count in within)
+
+
+def die_area(def_path):
+    with open(def_path) as file:
+        for line in file:
+            match = re.match(r"^\s*DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+            if match:
+                return [int(value) / 1000.0 for value in match.groups()]
+    sys.exit(f"ir: no DIEAREA in {def_path}")
+
+
+def colour(fraction):
+    stops = [(0.0, (20, 30, 120)), (0.35, (20, 150, 200)), (0.6, (90, 200, 80)), (0.8, (250, 220, 40)),
+             (1.0, (210, 30, 20))]
+    fraction = min(max(fraction, 0.0), 1.0)
+    for (low, low_rgb), (high, high_rgb) in zip(stops, stops[1:]):
+        if fraction <= high:
+            part = (fraction - low) / (high - low)
+            return tuple(round(a + part * (b - a)) for a, b in zip(low_rgb, high_rgb))
+    return stops[-1][1]
+
+
+def write_png(path, width, height, pixels):
+    raw = b"".join(b"\x00" + bytes(value for rgb in row for value in rgb) for row in pixels)
+    chunks = [(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)), (b"IDAT", zlib.compress(raw, 9)),
+              (b"IEND", b"")]
+    with open(path, "wb") as out:
+        out.write(b"\x89PNG\r\n\x1a\n")
+        for kind, data in chunks:
+            out.write(struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data)))
+
+
+# Each square micron shows the largest drop of the instances in it, from blue at none to red at the rail's worst,
+# and is drawn as a square of pixels. Squares with no instance take their neighbours' largest drop, and grey stays
+# where none is near. The rail's landing points are black, the worst instance is a white cross, and the bar on the
+# right is the scale.
+def drop_map(path, die, drops, places, points, worst, scale_volts):
+    zoom = 2
+    x0, y0, x1, y1 = die
+    columns = math.ceil(x1 - x0)
+    rows = math.ceil(y1 - y0)
+    largest = [[-1.0] * columns for _ in range(rows)]
+    for name, drop in drops.items():
+        x, y = places[name]
+        row = min(rows - 1, max(0, rows - 1 - int(y - y0)))
+        column = min(columns - 1, max(0, int(x - x0)))
+        largest[row][column] = max(largest[row][column], drop)
+    for _ in range(2):
+        filled = [row[:] for row in largest]
+        for row in range(rows):
+            for column in range(columns):
+                if largest[row][column] < 0:
+                    near = [largest[r][c] for r in range(max(0, row - 1), min(rows, row + 2))
+                            for c in range(max(0, column - 1), min(columns, column + 2))]
+                    filled[row][column] = max(near)
+        largest = filled
+
+    bar = 12
+    width = columns * zoom + bar
+    height = rows * zoom
+    pixels = [[(255, 255, 255)] * width for _ in range(height)]
+    for row in range(rows):
+        for column in range(columns):
+            drop = largest[row][column]
+            rgb = (200, 200, 200) if drop < 0 else colour(drop / scale_volts)
+            for r in range(row * zoom, row * zoom + zoom):
+                pixels[r][column * zoom:column * zoom + zoom] = [rgb] * zoom
+    for row in range(height):
+        for column in range(columns * zoom + 4, width):
+            pixels[row][column] = colour(1.0 - row / max(1, height - 1))
+
+    def paint(row, column, rgb):
+        if 0 <= row < height and 0 <= column < columns * zoom:
+            pixels[row][column] = rgb
+
+    def pixel(x, y):
+        return round((rows - (y - y0)) * zoom), round((x - x0) * zoom)
+
+    for x, y in points:
+        row, column = pixel(x, y)
+        for r in range(row - 1, row + 1):
+            for c in range(column - 1, column + 1):
+                paint(r, c, (0, 0, 0))
+    row, column = pixel(*places[worst])
+    for step in range(-9, 10):
+        for thickness in (-1, 0, 1):
+            paint(row + step, column + step + thickness, (255, 255, 255))
+            paint(row + step, column - step + thickness, (255, 255, 255))
+    write_png(path, width, height, pixels)
+
+
+def two_levels(arguments, work, volts, top_cells, lane_cells, lane_watts):
     settings = {"IR_SCALE": str(arguments.scale), "IR_VOLTS": str(arguments.volts)}
     text = run_session(arguments.openroad, "ir_grid.tcl", {
         **settings, "IR_OUT": str(work / "top"), "IR_DEF": arguments.top_def, "IR_LANE_LEF": arguments.lane_lef,
         "IR_POWER": str(pathlib.Path(arguments.power) / "top.tsv"), "IR_LANE_WATTS": repr(lane_watts),
-        **{f"IR_VSRC_{rail}": str(work / f"top.{rail}.vsrc") for rail in RAILS}}, work / "top.log")
+        **{f"IR_VSRC_{rail}": str(work / f"{rail}.vsrc") for rail in RAILS}}, work / "top.log")
     print(next(line for line in text.splitlines() if line.startswith("ir:")))
     feeds = [line.split() for line in (work / "top.feeds.txt").read_text().splitlines()]
 
     results = {}
     for rail in RAILS:
-        drops = read_voltages(work / f"top.{rail}.csv", volts[rail])
-        lanes = {name: drop for name, drop in drops.items() if name.startswith("u_lane")}
+        drops, _ = read_voltages(work / f"top.{rail}.csv", volts[rail])
+        lanes = {name: drop for name, drop in drops.items() if re.fullmatch(r"u_lane\d+", name)}
         cells = {name: drop for name, drop in drops.items() if name in top_cells}
-        if len(lanes) != 8 or not cells:
+        if len(lanes) != LANES or not cells:
             sys.exit(f"ir: {rail} reaches {len(lanes)} lanes and {len(cells)} powered cells")
         worst_lane = max(lanes, key=lanes.get)
         worst_cell = max(cells, key=cells.get)
@@ -119,40 +332,118 @@ def grid(arguments):
                          "cell": worst_cell, "cell_drop": cells[worst_cell], "lanes": lanes}
 
     # the lane whose pins drop most, fed at that lane's own via points
-    text = run_session(arguments.openroad, "ir_grid.tcl", {
+    run_session(arguments.openroad, "ir_grid.tcl", {
         **settings, "IR_OUT": str(work / "lane"), "IR_DEF": arguments.lane_def,
         "IR_POWER": str(pathlib.Path(arguments.power) / "lane.tsv"),
         **{f"IR_VSRC_{rail}": str(work / f"lane.{rail}.vsrc") for rail in RAILS}}, work / "lane.log")
-    lane_cells = read_power(pathlib.Path(arguments.power) / "lane.tsv")
     for rail in RAILS:
-        drops = read_voltages(work / f"lane.{rail}.csv", volts[rail])
+        drops, _ = read_voltages(work / f"lane.{rail}.csv", volts[rail])
         drops = {name: drop for name, drop in drops.items() if name in lane_cells}
         inner = max(drops, key=drops.get)
         results[rail].update(inner=inner, inner_drop=drops[inner])
 
-    # report
-    limit = arguments.limit_pct / 100.0 * arguments.volts
-    lines = [f"static IR drop at {arguments.scale:.2f} times the workload power, {arguments.volts} V, "
-             f"fed at {arguments.sources}",
-             f"workload power: top cells {1e3 * top_watts:.2f} mW, lane {1e3 * lane_watts:.2f} mW (eight copies), "
-             f"cluster {1e3 * (top_watts + 8 * lane_watts):.2f} mW"]
+    # each level against its share of the limit, which the floorplan gives at workload power
+    lines = []
     failed = False
+    shares = {"top": arguments.top_share_pct * arguments.scale, "lane": arguments.lane_share_pct * arguments.scale}
     for rail in RAILS:
         result = results[rail]
-        through_lane = result["lane_pins"] + result["inner_drop"]
-        worst = max(through_lane, result["cell_drop"])
-        name = f"{result['lane']}/{result['inner']}" if through_lane >= result["cell_drop"] else result["cell"]
-        failed |= worst > limit
+        top_part = max(result["lane_pins"], result["cell_drop"])
+        parts = {"top": top_part, "lane": result["inner_drop"]}
         lines += [
             f"{rail}: top cells worst {1e3 * result['cell_drop']:.2f} mV at {result['cell']}",
             f"{rail}: lane pins worst {1e3 * result['lane_pins']:.2f} mV at {result['lane']} "
             f"(lanes 0 to 7: {', '.join(f'{1e3 * drop:.2f}' for lane, drop in sorted(result['lanes'].items()))})",
             f"{rail}: inside {result['lane']} from its {result['feeds']} M7 feeds "
             f"{1e3 * result['inner_drop']:.2f} mV at {result['inner']}",
-            f"FIGURE ir_drop_{rail}_mv {1e3 * worst:.2f}",
-            f"FIGURE ir_drop_{rail}_pct {100 * worst / arguments.volts:.2f} (limit {arguments.limit_pct:.1f})",
-            f"{rail}: worst instance {name}",
-        ]
+            f"{rail}: two levels added {1e3 * (result['lane_pins'] + result['inner_drop']):.2f} mV"]
+        for level, drop in parts.items():
+            percent = 100 * drop / arguments.volts
+            over = percent > shares[level]
+            failed |= over
+            lines.append(f"FIGURE ir_share_{level}_{rail}_pct {percent:.2f} (share {shares[level]:.2f})"
+                         + (" OVER" if over else ""))
+    return lines, failed
+
+
+def flat(arguments, work, volts, points, top_cells, lane_cells):
+    # one flat layout: the top's cells and grid with the cells and grid of every lane placed in it
+    flat_def = work / "flat.def"
+    result = subprocess.run([sys.executable, str(HERE / "ir_flatten.py"), "--top-def", arguments.top_def,
+                             "--lane-def", arguments.lane_def, "--out", str(flat_def),
+                             *[word for lef in arguments.cell_lef for word in ("--lef", lef)]],
+                            capture_output=True, text=True)
+    print(result.stdout.strip())
+    if result.returncode != 0:
+        sys.exit(f"ir: flattening failed: {result.stderr.strip()}")
+    digests = [line.replace("flatten: ", "") for line in result.stdout.splitlines() if "sha256" in line]
+
+    # lane 0's workload power stands for every lane, because the workload issues on all eight alike
+    lanes = sorted(re.findall(r"^\s*- (\S+) ieu_lane ", pathlib.Path(arguments.top_def).read_text(), re.M))
+    if len(lanes) != LANES:
+        sys.exit(f"ir: {len(lanes)} lanes in {arguments.top_def}")
+    with open(work / "flat.tsv", "w") as out:
+        out.writelines(f"{name}\t{watts!r}\n" for name, watts in top_cells.items())
+        for lane in lanes:
+            out.writelines(f"{lane}/{name}\t{watts!r}\n" for name, watts in lane_cells.items())
+    text = run_session(arguments.openroad, "ir_grid.tcl", {
+        "IR_SCALE": str(arguments.scale), "IR_VOLTS": str(arguments.volts), "IR_OUT": str(work / "flat"),
+        "IR_DEF": str(flat_def), "IR_POWER": str(work / "flat.tsv"),
+        **{f"IR_VSRC_{rail}": str(work / f"{rail}.vsrc") for rail in RAILS}}, work / "flat.log")
+    print(next(line for line in text.splitlines() if line.startswith("ir:")))
+
+    powered = set(top_cells) | {f"{lane}/{name}" for lane in lanes for name in lane_cells}
+    load = arguments.scale * (sum(top_cells.values()) + len(lanes) * sum(lane_cells.values()))
+    die = die_area(arguments.top_def)
+    limit = arguments.limit_pct / 100.0 * arguments.volts
+    lines = digests
+    failed = False
+    for rail in RAILS:
+        drops, places = read_voltages(work / f"flat.{rail}.csv", volts[rail])
+        missing = [name for name in powered if name not in drops]
+        if missing:
+            sys.exit(f"ir: {len(missing)} powered instances are not on {rail} (first {missing[0]})")
+        worst = max(powered, key=drops.get)
+        distance, count, landings = nearby_bumps(places[worst], points[rail])
+        picture = work / f"flat.{rail}.png"
+        drop_map(picture, die, drops, places, points[rail], worst, drops[worst])
+        failed |= drops[worst] > limit
+        lines += [
+            f"FIGURE ir_drop_{rail}_mv {1e3 * drops[worst]:.2f}",
+            f"FIGURE ir_drop_{rail}_pct {100 * drops[worst] / arguments.volts:.2f} (limit {arguments.limit_pct:.1f})",
+            f"{rail}: worst instance {worst} at ({places[worst][0]:.2f}, {places[worst][1]:.2f}) um",
+            f"{rail}: fed there by {count} bumps within {1.5 * BUMP_PITCH_UM:.0f} um ({landings} landing points), "
+            f"the nearest {distance:.1f} um away",
+            f"{rail}: load {1e3 * load:.2f} mW, mean drop "
+            f"{1e3 * sum(drops[name] for name in powered) / len(powered):.2f} mV over {len(powered)} powered instances",
+            f"{rail}: drop map {picture} (blue 0 to red {1e3 * drops[worst]:.2f} mV)"]
+    return lines, failed
+
+
+def grid(arguments):
+    require(arguments.sources, arguments.top_def, arguments.lane_def, arguments.lane_lef)
+    work = pathlib.Path(arguments.work)
+    work.mkdir(parents=True, exist_ok=True)
+    lane_cells = read_power(pathlib.Path(arguments.power) / "lane.tsv")
+    top_cells = read_power(pathlib.Path(arguments.power) / "top.tsv")
+    lane_watts = sum(lane_cells.values())
+    top_watts = sum(top_cells.values())
+    volts = {"VDD": arguments.volts, "VSS": 0.0}
+    points = write_sources(arguments.sources, work, arguments.source_size, volts)
+
+    lines = [f"static IR drop at {arguments.scale:.2f} times the workload power, {arguments.volts} V, "
+             f"fed at {arguments.sources}",
+             f"workload power: top cells {1e3 * top_watts:.2f} mW, lane {1e3 * lane_watts:.2f} mW (eight copies), "
+             f"cluster {1e3 * (top_watts + LANES * lane_watts):.2f} mW"]
+    failed = False
+    if arguments.method in ("flat", "both"):
+        found, over = flat(arguments, work, volts, points, top_cells, lane_cells)
+        lines += ["the cluster flat:"] + found
+        failed |= over
+    if arguments.method in ("levels", "both"):
+        found, over = two_levels(arguments, work, volts, top_cells, lane_cells, lane_watts)
+        lines += ["each level against its share:"] + found
+        failed |= over
     lines.append("IR FAIL" if failed else "IR PASS")
     (work / "ir.rpt").write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
@@ -161,29 +452,38 @@ def grid(arguments):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("stage", choices=("power", "grid"))
-    parser.add_argument("--openroad", required=True, help="command with {script}")
-    parser.add_argument("--work", required=True)
-    parser.add_argument("--lane-def", required=True)
-    parser.add_argument("--lane-lef", required=True)
-    parser.add_argument("--top-def", required=True)
+    parser.add_argument("stage", choices=("power", "compare", "grid"))
+    parser.add_argument("--openroad", help="command with {script}")
+    parser.add_argument("--work")
+    parser.add_argument("--lane-def")
+    parser.add_argument("--lane-lef")
+    parser.add_argument("--top-def")
+    parser.add_argument("--cell-lef", action="append", default=[])
     parser.add_argument("--lane-spef")
     parser.add_argument("--lane-lib")
     parser.add_argument("--lane-sdc")
     parser.add_argument("--top-sdc")
     parser.add_argument("--top-spef")
-    parser.add_argument("--vcd")
+    parser.add_argument("--vcd", action="append", default=[])
     parser.add_argument("--scope", default="activity_tb/bench/dut")
     parser.add_argument("--lane", default="u_lane0")
     parser.add_argument("--min-annotated", type=float, default=90.0)
     parser.add_argument("--power", help="folder of the power stage")
+    parser.add_argument("--signoff-top", help="instances.tsv of the top's sign-off power run")
+    parser.add_argument("--signoff-lane", help="instances.tsv of the lane's sign-off power run")
+    parser.add_argument("--derate", type=float, default=1.0, help="scales the load, for the faulty twin")
+    parser.add_argument("--tolerance-w", type=float, default=1e-6, help="shortfall allowed an instance")
+    parser.add_argument("--tolerance-total-pct", type=float, default=0.5, help="shortfall allowed a level")
     parser.add_argument("--sources")
     parser.add_argument("--source-size", type=float, default=1.6, help="um, the width of a landing's bar")
+    parser.add_argument("--method", choices=("flat", "levels", "both"), default="both")
     parser.add_argument("--scale", type=float, default=1.25)
     parser.add_argument("--volts", type=float, default=0.7)
     parser.add_argument("--limit-pct", type=float, default=3.0)
+    parser.add_argument("--top-share-pct", type=float, default=1.8, help="at workload power")
+    parser.add_argument("--lane-share-pct", type=float, default=0.6, help="at workload power")
     arguments = parser.parse_args()
-    power(arguments) if arguments.stage == "power" else grid(arguments)
+    {"power": power, "compare": compare, "grid": grid}[arguments.stage](arguments)
 
 
 if __name__ == "__main__":
