@@ -1,18 +1,18 @@
 name,figure,value
 ieu,bench_dispatch_to_issue_cycles,3
 ieu,bench_issues_per_cycle,8
-ieu,cell_area_um2,5631.86
+ieu,cell_area_um2,5844.77
 ieu,core_area_um2,84575.6
 ieu,die_area_um2,85840
 ieu,excepted_endpoints,0
 ieu,exceptions,2
-ieu,hold_slack_ns,0.00633
+ieu,hold_slack_ns,0.010165
 ieu,period_ns,1.111
-ieu,power_mw,107.87
-ieu,setup_slack_ns,0.012692
+ieu,power_mw,107.624
+ieu,setup_slack_ns,0.021551
 ieu,synth_cells,17388
-ieu,timed_endpoints,22798
-ieu,wire_length_um,1.0801e+06
+ieu,timed_endpoints,23256
+ieu,wire_length_um,1.07789e+06
 ieu_lane,bench_dispatch_to_issue_cycles,3
 ieu_lane,bench_issues_per_cycle,8
 ieu_lane,cell_area_um2,3408.4
