@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements
 and the plan. They worked concrete cases through it, recomputed its budgets and reported only faults that they could
-show with a failing case. Findings R1 to R9 come from that review, and S1 to S3 from a second reading of the plan.
+show with a failing case. Findings R1 to R9 come from that review, S1 to S3 from a second reading of the plan, and C1 to C7 from a reading of
+the signed-off builds of run 024, their flows and records.
 Every fix is now part of the plan and of :doc:`interface` or :doc:`floorplan`.
 
 Each finding is covered by a run of the testbench (named by its run name), by the floorplan check, or by a placement
@@ -133,4 +134,61 @@ in the README, or is still planned.
      - ``cmp_last`` carries it on the completion port, with ties and sources ready at dispatch defined (Pipeline in
        :doc:`interface`).
      - ``chains``, ``random``
+     - passes
+   * - C1
+     - The cluster's IR check loaded 86.2 mW while the sign-off's power of the same workload at TT was 107.9 mW, so
+       its 1.25 times the workload was close to 1.0 times the sign-off's figure.
+     - high
+     - The top's power session read the lane's timing view, whose output arcs left every pin behind a lane output
+       without activity; it now reads the lane as pins and capacitance. Registers that the workload never writes
+       stayed unknown in the lane; the workload runs from three drawn start states.
+     - ``check-ir``: each instance's load against the sign-off's power of the same instance
+     - passes
+   * - C2
+     - The cluster's drop was the sum of the top with each lane as one load node and one lane with ideal feeds. A
+       lane whose busiest cells lie under the feeds farthest from any bump is seen by neither, so the sum is no
+       upper bound.
+     - high
+     - The cluster is analysed flat, the eight lanes' cells and supply wiring merged into the top, fed only at the
+       bump landings. The two-level analysis stays as the check of each level's share.
+     - ``check-ir``
+     - passes
+   * - C3
+     - The lane's timing views came from the router's extraction, without resistance in the cuts. On such wires a
+       top path read +25.1 ps and missed sign-off by 1.0 ps (run 022).
+     - medium
+     - The views are written from the extraction with the cuts' resistance, one corner a session.
+     - ``compare-lane-views`` (run 025): view and netlist within 0.4 ps on every port group but ``cfg_*`` and
+       ``flush_*`` inputs (7.4 and 4.5 ps)
+     - passes
+   * - C4
+     - The ECO routed every net again in each round, since patched routes left the port nets open, and kept the
+       best round: +12.6 ps in round 1 and -0.2 to -4.4 ps in rounds 2 to 4 (run 024).
+     - high
+     - The port nets are routed again with the changed nets in each round, and markers that stay are cleared by
+       routing the nets they name again. A full reroute is left for markers that five calls do not clear.
+     - run 026
+     - passes (one incremental round met both targets)
+   * - C5
+     - The lanes' registers switched 41 ps before the top's at SS, and some of the top's gated registers 120 ps
+       after the mean. Hold repair padded the paths from the lanes, late ones among them (four ``HB3`` cells, 245 ps,
+       on a ``res_data`` path that missed setup by 86.9 ps, run 025).
+     - high
+     - Delay stages at the lane taps bring the lanes to 15 ps before the top's registers, and the tree builder
+       copies clock gates near their registers.
+     - ``report-top-clock``, run 026
+     - passes (lanes 7.5 ps after the top at SS, top registers within 35 ps)
+   * - C6
+     - A lane clock gate held open and the queue's credit term of the lane's busy signal held at 1 survive every
+       mutant draw, because they change only power.
+     - low
+     - A check of the lane clock rule of the interface (Configuration) on each lane's gate. The sign-off's
+       testbench may not reach inside the design, so it runs outside the sign-off.
+     - ``check-lane-clock`` and its twin, which catches both
+     - passes outside the sign-off; both stay alive in its draws
+   * - C7
+     - The top's utilization was quoted as 71.0%, which counts the lanes' outlines as cell area.
+     - low
+     - The floorplan check reports the cell density of the top's own rows, with the lanes' outlines taken out.
+     - ``check-top-routed``
      - passes

@@ -393,28 +393,37 @@ pins see the clock 204 ps after the port, and the lanes' own trees add 165 to 20
 timing view.
 
 The tree of the top's registers and clock gates is built by the tree builder from the port, with the root buffer as
-one of its sinks. The builder counts the time behind that sink, which is the trunk and the lanes' insertion delay
-from their views, so the top's registers are balanced against the lanes' registers. Skew is bounded to 25 ps,
-because sign-off holds the port registers to 30 ps of the mean arrival. The trunk nets themselves are left out of
-the builder, which would otherwise buffer them again.
+one of its sinks and the trunk nets left out, since the builder would otherwise buffer them again. Skew is bounded
+to 25 ps, because sign-off holds the port registers to 30 ps of the mean arrival. A gate's registers can lie in both
+spines and up to the north edge, so the builder copies each gate near each group of its registers. Without the
+copies one repeater entry's gate sat in the base and 300 ps of tree followed it.
+
+The builder does not bring the top's registers to the lanes' registers: on the routed top of run 025 the lanes'
+registers, taken as the lane pin plus the mean of the earliest and latest register in the lane's view, switched
+41 ps before the mean of the top's registers at SS. Hold repair then padded the paths from the lanes to the top's
+registers, late ones among them. The flow therefore measures the gap after the tree and again on the global routes,
+and adds a ``BUFx12f`` stage between each lane tap and its two lanes while the lanes lead by more than 15 ps and
+half a stage (16 ps at SS). The lead is kept because the lanes' outputs to the top's ports gain what the lanes'
+registers lead by, and a lane's fastest output still comes 45 ps after its registers' edge at FF.
+``make report-top-clock`` gives the arrivals by module and for the lanes on the routed top.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure, after the tree
+   * - figure, routed top of run 026
      - slow corner
      - fast corner
    * - lane clock pins
-     - 204 ps
-     - 135 ps
-   * - mean arrival at the top's registers
-     - 419 ps
-     - 259 ps
-   * - spread of the top's and the lanes' registers, derates included
-     - 374 to 461 ps
-     - 230 to 292 ps
-   * - tree buffers
-     - 594
+     - 226.8 ps
+     - 152.4 ps
+   * - lane registers, mean
+     - 412.2 ps
+     - 260.0 ps
+   * - top registers, mean and latest
+     - 404.7 ps, 418.1 ps
+     - 247.3 ps, 259.7 ps
+   * - delay stages at each lane tap
+     - 1
      -
 
 A first try hung the registers and clock gates on the root net and built a tree below it and behind each gate.
@@ -439,12 +448,12 @@ the same parasitics read back from the file. The constraints are read again once
 mean clock arrival that the port delays count from is taken on the routed tree.
 
 The ECO stage repairs on the extracted wires and lets only new and resized cells move. Its first round also
-repairs the scan enable tree (see `Placement`_). It routes the nets of those
-cells again from their global routes, and where that leaves markers, every signal net. The patched route leaves
-markers in most rounds, because the decap cells put back into the rows after the repair stand under wires that
-the router laid before. The stage runs at most three rounds, while the routed top has less than 15 ps of setup or
-10 ps of hold. A sign-off run read the worst setup path 10 ps later than the flow, and the hold of the scan inputs
-into the lanes 8 ps worse.
+repairs the scan enable tree (see `Placement`_). It routes the nets of those cells again from their global routes,
+together with every port net: once any wire is removed, the router reads the wires back and finds the port nets open
+at their cells' pins, though nothing touched them (tools' notes). Markers that two calls leave are cleared by
+routing the nets that they name again, and only markers that five calls leave make the stage route every net again.
+The stage runs at most four rounds, while the routed top has less than 15 ps of setup or 10 ps of hold, and keeps
+the best. Each round ends by swapping the cells of paths under the setup target from LVT to SLVT in place.
 
 Results
 -------

@@ -25,3 +25,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 023-eco-patches,2026-12-20,ieu,ECO trials (route and ECO),8.9,,5.9,0,,,,uncommitted
 024-cluster-signoff,2026-12-20,ieu_lane,signoff (full),37.4,0,6.5,0,0,3408,22494,3499dce
 024-cluster-signoff,2026-12-20,ieu,signoff (full),12.7,0,6.3,0,0,5632,43663,0225aa2
+025-lane-views-and-skew,2026-12-20,ieu,ECO (4 rounds),4.1,,11.4,,,,,fc24a42
+026-clock-balance-and-eco-routing,2026-12-20,ieu,ECO (first try stopped after round 3),-14.9,,12.0,,0,,,uncommitted
+026-clock-balance-and-eco-routing,2026-12-20,ieu,ECO (1 round),19.1,,10.2,0,0,5845,,3e95e57
