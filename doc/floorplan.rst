@@ -458,9 +458,11 @@ the best. Each round ends by swapping the cells of paths under the setup target 
 Results
 -------
 
-The figures below come from the whole sign-off run of the routed top, with the lanes timed by their slow, typical
-and fast views and drawing the power of their own run. Timing, IR drop and power at the top level rest on those
-views, so what happens inside a lane is left out of them.
+The figures below come from the whole sign-off run of the routed top of run 026, with the lanes timed by their
+slow, typical and fast views and drawing the power of their own run. Timing, IR drop and power at the top level
+rest on those views, so what happens inside a lane is left out of them. The cell density counts the top's cells
+over its own rows, the lanes' outlines taken out (``make check-top-routed``); the sign-off's utilization of 71.3%
+counts the lanes' outlines as cells.
 
 .. list-table::
    :header-rows: 1
@@ -469,28 +471,28 @@ views, so what happens inside a lane is left out of them.
      - value
    * - die
      - 315.09 x 272.43 um
-   * - top cells placed, cell area, utilization with the lanes
-     - 42,806, 5,608 um2, 71.0%
+   * - top cells placed, cell area, cell density of the top's rows
+     - 43,455, 5,845 um2, 23.3% (25,755 um2 of rows)
    * - setup slack, ``func`` SS / TT / FF
-     - +9.4 / +131.0 / +201.1 ps
+     - +21.6 / +156.8 / +209.9 ps
    * - hold slack, ``func`` SS / TT / FF
-     - +20.5 / +15.6 / +5.1 ps
+     - +12.7 / +13.2 / +10.2 ps
    * - setup slack, ``shift`` SS
-     - +5,392 ps
+     - +5,411 ps
    * - clock latency, skew, port skew (SS), clock slew (TT)
-     - 423.5, 123.5, 19.5 ps, 24.3 ps
+     - 404.8, 34.6, 19.0 ps, 27.8 ps
    * - static drop VDD / VSS, with the lanes' current
-     - 1.19% (8.3 mV) / 1.14% (8.0 mV)
+     - 1.17% (8.2 mV) / 1.10% (7.7 mV)
    * - power, workload at TT, of it the lanes
-     - 108.0 mW, 73.1 mW
+     - 107.6 mW, 73.1 mW
    * - wire length, vias, router markers
-     - 1,086,247 um, 570,352, 0
+     - 1,077,885 um, 602,237, 0
    * - DRC, windows run
      - 0 beyond the rules that stock blocks break, 180 of 896
    * - scan chains of the top
      - 12, of 236 or 237 flops
 
-The worst setup path runs from the dispatch port through the flush decode to the flush copy of ``u_lane0``, and the
-worst hold path from a scan input port into a lane's chain. The static drop is worst at the north edge under the
-dispatch copies, the part of the die furthest from a bump row. The clock skew is that of the top's own registers,
-gated branches included, and the registers on port paths lie within 19.5 ps of the mean arrival.
+The worst setup path runs from the dispatch port ``disp_rob`` to the wakeup output register, and the worst hold
+path along a scan chain between the two repeaters. The static drop is worst at the north edge under the dispatch
+copies, the part of the die furthest from a bump row. The registers on port paths lie within 19.0 ps of the mean
+arrival.
