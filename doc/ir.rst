@@ -103,18 +103,22 @@ of its worst cell and its worst lane pins, and the lane's part is the worst cell
 
 Joined through one node, a lane's pins drop by about the mean over its feeds, and the lane's own analysis takes its
 feeds as ideal. The sum of the two parts is therefore no bound on the flat drop. A lane whose busiest cells lie
-under the feeds that are farthest from a bump drops more than the sum says. On this layout the sum happens to lie
-above the flat figure, by 0.79 mV on VDD and 1.01 mV on VSS. The check judges the limit on the flat figure and the
+under the feeds that are farthest from a bump drops more than the sum says. On the layouts measured so far the sum lay
+above the flat figure, by about 1 mV. The check judges the limit on the flat figure and the
 shares on the two analyses.
 
 Results
 -------
 
-The figures below come from the routed lane (``build/ieu_lane/final.def`` of 13:08) and the routed top of run 024
-(``build/ieu/final.def`` of 16:10, the layout that run 024's sign-off read), with the check's scripts of this
-revision. The sign-off's power runs were made for this comparison on the same two layouts.
+The figures below come from the routed lane and the routed top of run 026, which the release run 027 rebuilt from
+a clean checkout to the same layouts. The sign-off's power runs are those of the same two layouts. The load table
+above was taken earlier on the layouts of run 024, where the check was developed.
 
-.. list-table:: Flat drop at 1.25 times the workload power (134.0 mW)
+On these layouts the check loads the top's cells with 34.85 mW against the sign-off's 34.50 mW, and a lane with
+9.01 mW against 8.93 mW. Of 158,684 top instances 4,827 stay below the sign-off's power, by 16.6 uW in all
+(0.05%), and of 51,216 lane instances 1,859, by 7.2 uW (0.08%). None is more than 1 uW below.
+
+.. list-table:: Flat drop at 1.25 times the workload power (133.7 mW)
    :header-rows: 1
 
    * - rail
@@ -123,12 +127,12 @@ revision. The sign-off's power runs were made for this comparison on the same tw
      - bumps within 75 um
      - mean drop
    * - VDD
-     - 13.47 mV (1.92%)
+     - 13.50 mV (1.93%)
      - ``u_lane5/rebuffer2526``
      - 1, the nearest 65.8 um away
-     - 3.80 mV
+     - 3.81 mV
    * - VSS
-     - 10.53 mV (1.50%)
+     - 10.52 mV (1.50%)
      - ``u_lane0/rebuffer1248``
      - 2, the nearest 50.4 um away
      - 3.29 mV
@@ -144,23 +148,24 @@ revision. The sign-off's power runs were made for this comparison on the same tw
      - lane part
      - sum of parts
    * - VDD
-     - 10.38 mV
-     - 9.68 mV (``u_lane5``)
+     - 10.26 mV
+     - 9.72 mV (``u_lane5``)
      - 4.57 mV
-     - 1.48% of 2.25%
+     - 1.47% of 2.25%
      - 0.65% of 0.75%
-     - 14.26 mV
+     - 14.30 mV
    * - VSS
-     - 9.85 mV
-     - 6.58 mV (``u_lane0``)
+     - 9.64 mV
+     - 6.57 mV (``u_lane0``)
      - 4.96 mV
-     - 1.41% of 2.25%
+     - 1.38% of 2.25%
      - 0.71% of 0.75%
-     - 11.54 mV
+     - 11.53 mV
 
-Both rails are within the specification's 3%, and each level within its share. The worst VDD cell lies in the
-mirrored east lane, near the die's east edge, where the last bump column is VSS and the nearest VDD bump is 66 um
-away. The lane's VSS part leaves 0.04% of its share. Current density is not judged.
+Both rails are within the specification's 3%, and each level within its share. The two-level sum lies above the flat
+figure by 0.80 mV on VDD and 1.01 mV on VSS on this layout. The worst VDD cell lies in the mirrored east lane, near
+the die's east edge, where the last bump column is VSS and the nearest VDD bump is 66 um away. The lane's VSS part
+leaves 0.04% of its share. Current density is not judged.
 
 Running
 -------
