@@ -276,8 +276,8 @@ constraints set no fanout limit, so the fanout rows stay empty. The skew include
 Status
 ------
 
-Every view of both levels and every report below was built from the present routed builds, and the model agrees
-with the flat timing within its tolerance in both modes at SS and FF. The reports are not written at TT, and the
+Every view of both levels and every report below was built by the release run 027 from a clean checkout of
+commit 2228d3e, and the model agrees with the flat timing within its tolerance in both modes at SS and FF. The reports are not written at TT, and the
 static IR drop per rail is the report of ``make check-ir`` (:doc:`ir`).
 
 .. list-table::

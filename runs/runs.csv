@@ -28,3 +28,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 025-lane-views-and-skew,2026-12-20,ieu,ECO (4 rounds),4.1,,11.4,,,,,fc24a42
 026-clock-balance-and-eco-routing,2026-12-20,ieu,ECO (first try stopped after round 3),-14.9,,12.0,,0,,,uncommitted
 026-clock-balance-and-eco-routing,2026-12-20,ieu,ECO (1 round),19.1,,10.2,0,0,5845,,3e95e57
+027-release-1.0,2026-12-20,ieu_lane,signoff (release),37.4,0,6.5,0,0,3408,22494,2228d3e
+027-release-1.0,2026-12-20,ieu,signoff (release),21.6,0,10.2,0,0,5845,43455,2228d3e
