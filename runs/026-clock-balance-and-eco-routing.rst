@@ -115,9 +115,18 @@ for leaves the lanes slightly late instead of 15 ps early.
      - 5,632 um2 (run 024)
      - 5,845 um2, 23.3%
 
-Whether a later round would have kept the figure was not tried: the ECO stops once both targets are met, so this
-run does not show how much an incremental round moves slack. The patched routes still route the 3,000 port nets
-again, which moved setup by up to 1 ps between rounds in the first try.
+The ECO stops once both targets are met. To see how much a further incremental round moves slack, the ECO was run
+again on a copy of this routed top with its setup target raised to 30 ps (``ECO_SETUP_TARGET=30``, after the
+release run), so that it went on past its first round::
+
+    eco: round 1 after the Vt swap at setup 19.1 ps, hold 9.5 ps, 0 pins over the slew limit
+    eco: 39 changed nets and 3039 port nets routed again
+    route: call 3 leaves 0 markers
+    eco: round 2 at setup 19.4 ps, hold 10.6 ps, 0 pins over the slew limit
+
+The second round, which routed 39 changed nets and the port nets again, moved setup by 0.3 ps and hold by 1.1 ps,
+where a full reroute had moved them by 20 ps and more. The top's setup therefore no longer rests on which round is
+kept.
 
 Sign-off
 --------

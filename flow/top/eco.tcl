@@ -201,6 +201,8 @@ if {!$finish} {
     # At most four rounds, only while the routed top is short of its targets. A full reroute moves slack by up to
     # 25 ps either way, so the best round is kept.
     set setup_target 15.0
+    # a higher target from the environment makes the rounds go on, to see how far a further round moves slack
+    if {[info exists ::env(ECO_SETUP_TARGET)]} { set setup_target $::env(ECO_SETUP_TARGET) }
     set hold_target 10.0
     set round 0
     set enable_repair 1

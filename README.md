@@ -61,8 +61,8 @@ balanced to the top's clock tree, the lane clock rule is checked, and the top's 
 Weaknesses found along the way:
 
 - The ECO's patched routes route the top's 3,000 port nets again in each round, because the router finds them open
-  once any wire is removed (`tools/README.rst`). Every other net keeps its wires. Run 026 met its targets in one
-  round, so how much a later incremental round moves slack was not measured.
+  once any wire is removed (`tools/README.rst`); the cause inside the router was not found. Every other net keeps
+  its wires, and a forced second round moved setup by 0.3 ps and hold by 1.1 ps (run 026).
 - The cluster's timing model reads the port paths 2 to 27 ps better in setup and 7 to 33 ps better in hold than the
   flat timing at SS (`make views-compare`), because the model writer leaves the derates out inside the block.
   Integration must keep that margin (`doc/integration.rst`).
