@@ -168,7 +168,7 @@ in the README, or is still planned.
      - The port nets are routed again with the changed nets in each round, and markers that stay are cleared by
        routing the nets they name again. A full reroute is left for markers that five calls do not clear.
      - run 026
-     - passes (one incremental round met both targets)
+     - passes (one incremental round met both targets; a forced second round moved setup by 0.3 ps)
    * - C5
      - The lanes' registers switched 41 ps before the top's at SS, and some of the top's gated registers 120 ps
        after the mean. Hold repair padded the paths from the lanes, late ones among them (four ``HB3`` cells, 245 ps,

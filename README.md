@@ -16,7 +16,9 @@ logic with four lanes on each, the base along the south edge, and the power grid
 Release 1.0 is commit 2228d3e. One `make signoff SIGNOFF_FLAGS=--release` on a clean clone of it, with an empty
 build folder, rebuilt both levels to GDS and gave SIGNOFF PASS for `ieu_lane` (28 checks) and `ieu` (31 checks)
 with the sign-off's release bars and every recorded figure compared, and all ten own checks, the hand-off views
-with their comparison, and the timing reports passed (run 027, 84 minutes). The design is **signed off**.
+with their comparison, and the timing reports passed (run 027, 84 minutes). The design is **signed off**. The
+commits after 2228d3e change documents, run records and an ECO option that is off by default, so they build the
+same layouts.
 
 ## Targets and results
 
