@@ -88,14 +88,15 @@ check-floorplan-bad:
 clean:
 	rm -rf $(LANE)
 
-.PHONY: cts-lane route-lane gds-lane views-lane signoff-lane compare-lane-views
+.PHONY: cts-lane route-lane gds-lane views-lane signoff-lane compare-lane-views compare-lane-views-bad
 
 cts-lane: $(LANE)/4_cts.odb
 route-lane: $(LANE)/final.def
 gds-lane: $(LANE)/final.gds
-views-lane: $(LANE)/views/ieu_lane.lef
+views-lane: $(LANE)/views/ieu_lane.lef $(LANE_BOUND_VIEWS)
 
 LANE_VIEWS = $(addprefix $(LANE)/views/ieu_lane_,ss.lib tt.lib ff.lib)
+COMPARE = $(LANE)/views/compare
 
 # clock tree from the lane's clock pin, repair in both modes at both corners
 $(LANE)/4_cts.stamp: $(LANE)/3_place.odb flow/lane/cts.tcl $(COMMON_FLOW) $(LANE_SDC) FORCE
@@ -168,22 +169,50 @@ $(LANE)/views/ieu_lane.lef $(LANE_VIEWS) $(LANE)/views/ieu_lane.spef &: $(LANE)/
 	LANE_BUILD=$(LANE) LANE_CORNER=ff $(call layout,flow/lane/views.tcl,$(LANE)/views/ff.log)
 	$(call log_check,$(LANE)/views/ss.log $(LANE)/views/tt.log $(LANE)/views/ff.log)
 
-# the lane's views against its routed netlist on the same wires, worst slack per port group at SS and FF
-COMPARE = $(LANE)/views/compare
-compare-lane-views: $(LANE)/views/ieu_lane.lef flow/lane/compare_views.tcl flow/lane/compare_views.py
+# The lane's views against its routed netlist on the same wires and constraints, port by port at each corner. Each
+# view is then shifted so that it reads no port better than the netlist, and the top's ECO and sign-off take it.
+LANE_COMPARE = COMPARE_VIEWS=$(abspath $(LANE)/views) COMPARE_WRAPPER=$(COMPARE)/wrapper.v
+
+$(COMPARE)/wrapper.v: $(LANE)/final.v flow/lane/compare_views.py
 	mkdir -p $(COMPARE)
-	python3 flow/lane/compare_views.py wrapper $(LANE)/final.v $(COMPARE)/wrapper.v
-	for corner in ss ff; do \
-	  common="COMPARE_CORNER=$$corner COMPARE_VIEWS=$(abspath $(LANE)/views)"; \
-	  env $$common COMPARE_SIDE=netlist COMPARE_DB=$(abspath $(LANE)/final.odb) COMPARE_OUT=$(COMPARE)/slack.$$corner.netlist \
-	    $(call timing_session,flow/lane/compare_views.tcl,$(COMPARE)/$$corner.netlist.log) || exit 1; \
-	  mean=$$(sed -n 's/^compare mean_arrival //p' $(COMPARE)/$$corner.netlist.log); \
-	  [ -n "$$mean" ] || { echo "compare: no mean arrival at $$corner"; exit 1; }; \
-	  env $$common COMPARE_SIDE=view COMPARE_WRAPPER=$(COMPARE)/wrapper.v COMPARE_MEAN=$$mean \
-	    COMPARE_OUT=$(COMPARE)/slack.$$corner.view \
-	    $(call timing_session,flow/lane/compare_views.tcl,$(COMPARE)/$$corner.view.log) || exit 1; \
-	done
-	python3 flow/lane/compare_views.py table $(COMPARE)/slack ss ff | tee $(COMPARE)/table.txt
+	python3 flow/lane/compare_views.py wrapper $< $@
+
+$(COMPARE)/slack.%.netlist: $(LANE)/views/ieu_lane.lef flow/lane/compare_views.tcl flow/views/port_groups.tcl
+	mkdir -p $(COMPARE)
+	$(LANE_COMPARE) COMPARE_CORNER=$* COMPARE_SIDE=netlist COMPARE_DB=$(abspath $(LANE)/final.odb) COMPARE_OUT=$@ \
+	  $(call timing_session,flow/lane/compare_views.tcl,$(COMPARE)/$*.netlist.log) || \
+	  { tail -n 15 $(COMPARE)/$*.netlist.log; rm -f $@; exit 1; }
+
+# $(call lane_view_slacks,CORNER,LIB,OUT): the view as a black box, budgets moved by the netlist's mean arrival
+lane_view_slacks = mean=$$(sed -n 's/^compare mean_arrival //p' $(COMPARE)/$(1).netlist.log); \
+    [ -n "$$mean" ] || { echo "compare: no mean arrival at $(1)"; exit 1; }; \
+    $(LANE_COMPARE) COMPARE_CORNER=$(1) COMPARE_SIDE=view COMPARE_LIB=$(2) COMPARE_MEAN=$$mean COMPARE_OUT=$(3) \
+      $(call timing_session,flow/lane/compare_views.tcl,$(3).log) || { tail -n 15 $(3).log; rm -f $(3); exit 1; }
+
+$(COMPARE)/slack.%.written: $(LANE)/views/ieu_lane_%.lib $(COMPARE)/slack.%.netlist $(COMPARE)/wrapper.v
+	$(call lane_view_slacks,$*,$<,$@)
+
+$(LANE_BOUND)/ieu_lane_%.lib: $(LANE)/views/ieu_lane_%.lib $(COMPARE)/slack.%.netlist $(COMPARE)/slack.%.written \
+    flow/views/bound_model.py
+	mkdir -p $(LANE_BOUND)
+	python3 flow/views/bound_model.py $< $@.new --pair $(COMPARE)/slack.$*.netlist.pins $(COMPARE)/slack.$*.written.pins \
+	  --margin $(VIEWS_MARGIN_PS) --derate $(VIEWS_DERATES) --report $(COMPARE)/bound_$*.txt
+	mv $@.new $@
+
+$(COMPARE)/slack.%.bound: $(LANE_BOUND)/ieu_lane_%.lib $(COMPARE)/slack.%.netlist $(COMPARE)/wrapper.v
+	$(call lane_view_slacks,$*,$<,$@)
+
+.PRECIOUS: $(COMPARE)/slack.%.netlist $(COMPARE)/slack.%.written $(COMPARE)/slack.%.bound
+
+compare-lane-views: $(foreach corner,ss tt ff,$(COMPARE)/slack.$(corner).netlist $(COMPARE)/slack.$(corner).bound)
+	python3 flow/lane/compare_views.py table $(COMPARE)/slack bound $(VIEWS_BOUND_PS) ss tt ff > $(COMPARE)/table.txt; \
+	  status=$$?; cat $(COMPARE)/table.txt; exit $$status
+
+# the views as the writer left them, which the top was built with, must fail
+compare-lane-views-bad: $(foreach corner,ss tt ff,$(COMPARE)/slack.$(corner).netlist $(COMPARE)/slack.$(corner).written)
+	@python3 flow/lane/compare_views.py table $(COMPARE)/slack written $(VIEWS_BOUND_PS) ss tt ff \
+	  > $(COMPARE)/table.written.txt; status=$$?; cat $(COMPARE)/table.written.txt; \
+	  [ $$status -ne 0 ] && grep -q "^lane views: the view reads .* better than the netlist" $(COMPARE)/table.written.txt
 
 # the whole sign-off of the routed lane; SIGNOFF_FLAGS=--release for the release bars, --record to renew the figures
 SIGNOFF_FLAGS ?=
@@ -220,7 +249,8 @@ check:
 # every level from a clean checkout to GDS, the sign-off of each, the project's own checks, and the hand-off views and reports
 .PHONY: signoff
 signoff:
-	@failed=""; for target in signoff-lane views-lane signoff-top check-top-routed own-checks views views-compare views-compare-bad views-abstract-bad views-match-bad reports; do \
+	@failed=""; for target in signoff-lane views-lane compare-lane-views compare-lane-views-bad signoff-top check-top-routed own-checks \
+	    views views-compare views-compare-bad views-abstract-bad views-match-bad reports; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi

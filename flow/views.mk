@@ -7,11 +7,12 @@ REPORTS ?= build/reports
 VIEWS_CORNERS = ss tt ff
 VIEWS_THREADS ?= 4
 
-# The model holds nominal delays, since the timing model writer sets the derates aside. The flat timing derates the
-# cluster's own clock tree at the register and again at the reference register that the budgets count from, so the
-# model may read up to twice the on-chip variation of the mean insertion delay better, and 5 ps more for slews.
-VIEWS_OCV = 0.05
-VIEWS_MARGIN_PS = 5
+# The model writer puts the cluster's own on-chip variation into the check arcs and leaves the delay arcs nominal
+# for the user's derates, which are the hand-off constraints' own. Each arc is then moved by what the flat timing
+# shows at its port, so that the model reads no port better than the flat timing less VIEWS_MARGIN_PS.
+VIEWS_DERATES = 0.95 1.05
+VIEWS_MARGIN_PS = 0.5
+VIEWS_BOUND_PS = 1
 
 .PHONY: views views-compare views-compare-bad views-abstract-bad views-match-bad reports
 
@@ -20,12 +21,15 @@ VIEWS_COPIES = $(TOP)/final.def:top.def $(TOP)/final.v:top.v $(TOP)/final.gds:to
     $(TOP)/4_place.chains.txt:top.chains.txt $(LANE)/final.def:lane.def $(LANE)/final.v:lane.v \
     $(LANE)/final.gds:lane.gds $(LANE)/4_cts.chains.txt:lane.chains.txt $(LANE)/views/ieu_lane.lef:lane.lef \
     $(LANE)/views/ieu_lane.spef:lane.spef \
-    $(foreach corner,$(VIEWS_CORNERS),$(LANE)/views/ieu_lane_$(corner).lib:lane_$(corner).lib)
+    $(foreach corner,$(VIEWS_CORNERS),$(LANE)/views/bound/ieu_lane_$(corner).lib:lane_$(corner).lib)
 VIEWS_LAYOUTS = $(foreach copy,$(VIEWS_COPIES),$(firstword $(subst :, ,$(copy))))
 VIEWS_COPY_NAMES = $(foreach copy,$(VIEWS_COPIES),$(lastword $(subst :, ,$(copy))))
 
-CLUSTER_FILES = $(addprefix $(CLUSTER_VIEWS)/,ieu.gds ieu.lef ieu.v ieu.chains.txt ieu_func.sdc ieu_shift.sdc \
-    ieu_insertion.txt $(foreach corner,$(VIEWS_CORNERS),ieu_$(corner).lib ieu_$(corner).spef))
+CLUSTER_BASE = $(addprefix $(CLUSTER_VIEWS)/,ieu.gds ieu.lef ieu.v ieu.chains.txt ieu_func.sdc ieu_shift.sdc \
+    ieu_insertion.txt $(foreach corner,$(VIEWS_CORNERS),ieu_$(corner).spef)) \
+    $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/ieu_$(corner).written.lib)
+CLUSTER_MODELS = $(foreach corner,$(VIEWS_CORNERS),$(CLUSTER_VIEWS)/ieu_$(corner).lib)
+CLUSTER_FILES = $(CLUSTER_BASE) $(CLUSTER_MODELS)
 LANE_FILES = $(addprefix $(LANE_HANDOFF)/,ieu_lane.gds ieu_lane.lef ieu_lane.v ieu_lane.chains.txt ieu_lane_func.sdc \
     ieu_lane_shift.sdc $(foreach corner,$(VIEWS_CORNERS),ieu_lane_$(corner).lib ieu_lane_$(corner).spef))
 
@@ -34,14 +38,14 @@ views: $(CLUSTER_FILES) $(LANE_FILES)
 	@echo "views of both levels in $(CLUSTER_VIEWS) and $(LANE_HANDOFF)"
 
 # The builds change under other runs, so every view is made from one copy. A copy that differs from what the stamp
-# hashed fails, and so does a GDS older than its DEF or a DEF whose instances are not those of the netlist beside
-# it, as while a stage rewrites its final files one after another.
+# hashed fails, and so does a GDS older than the DEF it was made from or a DEF whose instances are not those of the
+# netlist beside it, as while a stage rewrites its final files one after another.
 $(VIEWS)/inputs.stamp: $(VIEWS_LAYOUTS) FORCE
 	$(call stamp,)
 
 $(VIEWS_INPUTS)/copied: $(VIEWS)/inputs.stamp
-	@for level in $(TOP) $(LANE); do [ ! $$level/final.gds -ot $$level/final.def ] || \
-	  { echo "views: $$level/final.gds is older than its DEF"; exit 1; }; done
+	@for source in $(TOP)/6_gds.stamp $(LANE)/final.def; do [ ! $$(dirname $$source)/final.gds -ot $$source ] || \
+	  { echo "views: $$(dirname $$source)/final.gds is older than $$source"; exit 1; }; done
 	rm -rf $(VIEWS_INPUTS)
 	mkdir -p $(VIEWS_INPUTS)
 	@for copy in $(VIEWS_COPIES); do cp $${copy%%:*} $(VIEWS_INPUTS)/$${copy##*:} || exit 1; done
@@ -69,8 +73,8 @@ VIEWS_SESSION = VIEWS_INPUTS=$(VIEWS_INPUTS) VIEWS_DIR=$(CLUSTER_VIEWS) VIEWS_WO
 $(VIEWS)/cluster.stamp: $(VIEWS)/extract.stamp $(CLUSTER_SCRIPTS) constraints/ieu_func.sdc constraints/ieu_shift.sdc FORCE
 	$(call stamp,$(TOOL_VERSIONS))
 
-$(CLUSTER_FILES): private LAYOUT_THREADS = $(VIEWS_THREADS)
-$(CLUSTER_FILES) &: $(VIEWS)/cluster.stamp $(CLUSTER_VIEWS)/ieu.spef $(VIEWS_INPUTS)/copied
+$(CLUSTER_BASE): private LAYOUT_THREADS = $(VIEWS_THREADS)
+$(CLUSTER_BASE) &: $(VIEWS)/cluster.stamp $(CLUSTER_VIEWS)/ieu.spef $(VIEWS_INPUTS)/copied
 	python3 flow/views/handoff_sdc.py constraints/ieu_func.sdc $(CLUSTER_VIEWS)/ieu_func.sdc
 	python3 flow/views/handoff_sdc.py constraints/ieu_shift.sdc $(CLUSTER_VIEWS)/ieu_shift.sdc
 	$(VIEWS_SESSION) $(call layout,flow/views/abstract.tcl,$(VIEWS_WORK)/abstract.log)
@@ -89,7 +93,7 @@ $(CLUSTER_FILES) &: $(VIEWS)/cluster.stamp $(CLUSTER_VIEWS)/ieu.spef $(VIEWS_INP
 	cp $(VIEWS_INPUTS)/top.gds $(CLUSTER_VIEWS)/ieu.gds
 	cp $(VIEWS_INPUTS)/top.chains.txt $(CLUSTER_VIEWS)/ieu.chains.txt
 	@for corner in $(VIEWS_CORNERS); do ln -sf ieu.spef $(CLUSTER_VIEWS)/ieu_$$corner.spef; done
-	touch $(CLUSTER_FILES)
+	touch $(CLUSTER_BASE)
 
 # the lane: the views that the top was built with, and its neighbours' constraints
 $(VIEWS)/lane.stamp: $(VIEWS)/inputs.stamp flow/views/handoff_sdc.py constraints/ieu_lane_func.sdc \
@@ -111,21 +115,23 @@ $(LANE_FILES) &: $(VIEWS)/lane.stamp $(VIEWS_INPUTS)/copied
 	done
 	touch $(LANE_FILES)
 
-# The cluster's model in a harness against the project's flat timing, per port group, in both modes at SS and FF. Each flat
-# session counts the ports from the reference register that the top's own timing finds.
-COMPARE_RUNS = $(foreach mode,func shift,$(foreach corner,ss ff,$(mode)_$(corner)))
+# Port slacks of the project's flat timing of the cluster, per port group and per port, in both modes at each
+# corner. Each flat session counts the ports from the reference register that the top's own timing finds.
+COMPARE_RUNS = $(foreach mode,func shift,$(foreach corner,$(VIEWS_CORNERS),$(mode)_$(corner)))
 FLAT_VIEWS_INPUTS = FLAT_LANE_NETLIST=$(VIEWS_INPUTS)/lane.v FLAT_TOP_NETLIST=$(VIEWS_INPUTS)/top.v \
     FLAT_TOP_SPEF=$(CLUSTER_VIEWS)/ieu.spef FLAT_LANE_SPEF=$(VIEWS_INPUTS)/lane.spef
 
-$(VIEWS_WORK)/flat_%.txt: $(CLUSTER_FILES) flow/views/flat_groups.tcl flow/views/port_groups.tcl \
-    tests/signoff/flat_timing.tcl tests/signoff/port_reference.tcl
+$(VIEWS_WORK)/flat_%.pins: $(VIEWS_INPUTS)/copied $(CLUSTER_VIEWS)/ieu.spef flow/views/flat_groups.tcl \
+    flow/views/port_groups.tcl tests/signoff/flat_timing.tcl tests/signoff/port_reference.tcl
+	@mkdir -p $(VIEWS_WORK)
 	@run=$*; mode=$${run%_*}; corner=$${run#*_}; \
 	$(FLAT_VIEWS_INPUTS) FLAT_LANE_LIB=$(VIEWS_INPUTS)/lane_$$corner.lib FLAT_SDC=constraints/ieu_$$mode.sdc \
 	  FLAT_CORNER=$$corner FLAT_REFERENCE=$(VIEWS_WORK)/$*.reference \
 	  $(call timing_session,tests/signoff/port_reference.tcl,$(VIEWS_WORK)/reference_$*.log) || \
 	  { tail -n 15 $(VIEWS_WORK)/reference_$*.log; exit 1; }; \
 	$(FLAT_VIEWS_INPUTS) FLAT_SDC=constraints/ieu_$$mode.sdc FLAT_MODE=$$mode FLAT_CORNER=$$corner \
-	  FLAT_REFERENCE=$(VIEWS_WORK)/$*.reference FLAT_REPORT=$(VIEWS_WORK)/flat_$*.rpt VIEWS_GROUPS=$@.new \
+	  FLAT_REFERENCE=$(VIEWS_WORK)/$*.reference FLAT_REPORT=$(VIEWS_WORK)/flat_$*.rpt \
+	  VIEWS_GROUPS=$(VIEWS_WORK)/flat_$*.txt VIEWS_PINS=$@.new \
 	  $(call timing_session,flow/views/flat_groups.tcl,$(VIEWS_WORK)/flat_$*.log) || \
 	  { tail -n 15 $(VIEWS_WORK)/flat_$*.log; exit 1; }
 	mv $@.new $@
@@ -133,33 +139,46 @@ $(VIEWS_WORK)/flat_%.txt: $(CLUSTER_FILES) flow/views/flat_groups.tcl flow/views
 $(VIEWS_WORK)/harness.v: $(VIEWS_INPUTS)/copied flow/views/harness.py
 	python3 flow/views/harness.py $(VIEWS_INPUTS)/top.v $@
 
-# $(call harness_groups,MODE,CORNER,MODEL,OUT); a run is MODE_CORNER
+# $(call harness_groups,MODE,CORNER,MODEL,OUT): the model in a harness with the cluster's ports, timed as the
+# integration notes say; OUT.txt holds the port groups and OUT.pins every port
+harness_groups = VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_MODEL=$(3) VIEWS_DIR=$(CLUSTER_VIEWS) \
+    VIEWS_HARNESS=$(VIEWS_WORK)/harness.v VIEWS_GROUPS=$(4).txt VIEWS_PINS=$(4).pins \
+    $(call timing_session,flow/views/harness_groups.tcl,$(4).log) || { tail -n 15 $(4).log; exit 1; }
+
+# the written model's port slacks, then each corner's model moved to the flat timing
+.SECONDEXPANSION:
+$(VIEWS_WORK)/written_%.pins: $(VIEWS_WORK)/ieu_$$(lastword $$(subst _, ,$$*)).written.lib $(VIEWS_WORK)/harness.v \
+    flow/views/harness_groups.tcl flow/views/port_groups.tcl
+	@run=$*; $(call harness_groups,$${run%_*},$${run#*_},$<,$(VIEWS_WORK)/written_$*)
+
+$(CLUSTER_VIEWS)/ieu_%.lib: $(VIEWS_WORK)/ieu_%.written.lib flow/views/bound_model.py \
+    $$(foreach mode,func shift,$(VIEWS_WORK)/flat_$$(mode)_$$*.pins $(VIEWS_WORK)/written_$$(mode)_$$*.pins)
+	python3 flow/views/bound_model.py $< $@.new --margin $(VIEWS_MARGIN_PS) --derate $(VIEWS_DERATES) \
+	  $(foreach mode,func shift,--pair $(VIEWS_WORK)/flat_$(mode)_$*.pins $(VIEWS_WORK)/written_$(mode)_$*.pins) \
+	  --report $(VIEWS_WORK)/bound_$*.txt
+	mv $@.new $@
+
+.PRECIOUS: $(VIEWS_WORK)/flat_%.pins $(VIEWS_WORK)/written_%.pins
+
+# $(call compare,RUNS,MODEL KIND,OUT): harness and flat port groups side by side, one-sided
+compare = python3 flow/views/compare.py $(foreach run,$(1),--pair $(VIEWS_WORK)/flat_$(run).txt \
+    $(VIEWS_WORK)/$(2)_$(run).txt) --bound $(VIEWS_BOUND_PS) --out $(3)
+
+views-compare views-compare-bad $(VIEWS_WORK)/flat_%.pins $(VIEWS_WORK)/written_%.pins: private LAYOUT_THREADS = $(VIEWS_THREADS)
+
+views-compare: $(foreach run,$(COMPARE_RUNS),$(VIEWS_WORK)/flat_$(run).pins) $(CLUSTER_MODELS) $(VIEWS_WORK)/harness.v
+	@$(foreach run,$(COMPARE_RUNS),$(call harness_groups,$(call run_mode,$(run)),$(call run_corner,$(run)),$(CLUSTER_VIEWS)/ieu_$(call run_corner,$(run)).lib,$(VIEWS_WORK)/model_$(run));)
+	$(call compare,$(COMPARE_RUNS),model,$(VIEWS)/compare.txt)
+
+# the models as the writer left them, which release 1.0 handed over, must fail
+views-compare-bad: $(foreach run,$(COMPARE_RUNS),$(VIEWS_WORK)/flat_$(run).pins $(VIEWS_WORK)/written_$(run).pins)
+	@mkdir -p $(VIEWS_WORK)/bad
+	@$(call compare,$(COMPARE_RUNS),written,$(VIEWS_WORK)/bad/compare.txt) > $(VIEWS_WORK)/bad/compare.log 2>&1; \
+	  status=$$?; cat $(VIEWS_WORK)/bad/compare.log; \
+	  [ $$status -ne 0 ] && grep -q "^views compare: the model reads .* better than the flat timing" $(VIEWS_WORK)/bad/compare.log
+
 run_mode = $(firstword $(subst _, ,$(1)))
 run_corner = $(lastword $(subst _, ,$(1)))
-
-harness_groups = VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_MODEL=$(3) VIEWS_DIR=$(CLUSTER_VIEWS) \
-    VIEWS_HARNESS=$(VIEWS_WORK)/harness.v VIEWS_GROUPS=$(4) \
-    $(call timing_session,flow/views/harness_groups.tcl,$(4:.txt=.log)) || { tail -n 15 $(4:.txt=.log); exit 1; }
-run_model = $(CLUSTER_VIEWS)/ieu_$(call run_corner,$(1)).lib
-harness_run = $(call harness_groups,$(call run_mode,$(1)),$(call run_corner,$(1)),$(call run_model,$(1)),$(VIEWS_WORK)/harness_$(1).txt)
-
-views-compare views-compare-bad $(VIEWS_WORK)/flat_%.txt: private LAYOUT_THREADS = $(VIEWS_THREADS)
-
-views-compare: $(foreach run,$(COMPARE_RUNS),$(VIEWS_WORK)/flat_$(run).txt) $(VIEWS_WORK)/harness.v
-	@$(foreach run,$(COMPARE_RUNS),$(call harness_run,$(run));)
-	python3 flow/views/compare.py $(foreach run,$(COMPARE_RUNS),--pair $(call run_corner,$(run)) \
-	  $(VIEWS_WORK)/flat_$(run).txt $(VIEWS_WORK)/harness_$(run).txt) \
-	  --insertion $(CLUSTER_VIEWS)/ieu_insertion.txt --ocv $(VIEWS_OCV) --margin $(VIEWS_MARGIN_PS) --out $(VIEWS)/compare.txt
-
-# the fast model against the slow flat timing must disagree
-views-compare-bad: $(VIEWS_WORK)/flat_func_ss.txt $(VIEWS_WORK)/harness.v
-	@mkdir -p $(VIEWS_WORK)/bad
-	@$(call harness_groups,func,ss,$(CLUSTER_VIEWS)/ieu_ff.lib,$(VIEWS_WORK)/bad/harness_func_ss.txt)
-	@python3 flow/views/compare.py --pair ss $(VIEWS_WORK)/flat_func_ss.txt $(VIEWS_WORK)/bad/harness_func_ss.txt \
-	  --insertion $(CLUSTER_VIEWS)/ieu_insertion.txt --ocv $(VIEWS_OCV) --margin $(VIEWS_MARGIN_PS) \
-	  --out $(VIEWS_WORK)/bad/compare.txt > $(VIEWS_WORK)/bad/compare.log 2>&1; status=$$?; \
-	  cat $(VIEWS_WORK)/bad/compare.log; \
-	  [ $$status -ne 0 ] && grep -q "^views compare: model and flat DISAGREE" $(VIEWS_WORK)/bad/compare.log
 
 # the lane's abstract is not the cluster's outline
 views-abstract-bad: $(VIEWS_INPUTS)/copied
@@ -175,8 +194,8 @@ views-match-bad: $(VIEWS_INPUTS)/copied
 	  > $(VIEWS_WORK)/bad/match.log 2>&1; status=$$?; cat $(VIEWS_WORK)/bad/match.log; \
 	  [ $$status -ne 0 ] && grep -q "are not one layout" $(VIEWS_WORK)/bad/match.log
 
-# timing reports of both levels in both modes at SS and FF, one session each
-REPORT_RUNS = $(foreach level,ieu ieu_lane,$(foreach mode,func shift,$(foreach corner,ss ff,$(level)_$(mode)_$(corner))))
+# timing reports of both levels in both modes at each corner, one session each
+REPORT_RUNS = $(foreach level,ieu ieu_lane,$(foreach mode,func shift,$(foreach corner,$(VIEWS_CORNERS),$(level)_$(mode)_$(corner))))
 
 $(VIEWS)/reports.stamp: $(VIEWS)/extract.stamp flow/views/reports.tcl $(wildcard constraints/*.sdc) FORCE
 	$(call stamp,$(TOOL_VERSIONS))
@@ -185,7 +204,7 @@ $(REPORTS)/excerpt.txt: private LAYOUT_THREADS = $(VIEWS_THREADS)
 $(REPORTS)/excerpt.txt: $(VIEWS)/reports.stamp $(CLUSTER_VIEWS)/ieu.spef $(VIEWS_INPUTS)/copied
 	mkdir -p $(REPORTS)/logs
 	rm -f $(REPORTS)/*.rpt $(REPORTS)/*.excerpt
-	@for corner in ss ff; do for mode in func shift; do \
+	@for corner in $(VIEWS_CORNERS); do for mode in func shift; do \
 	  REPORT_LEVEL=ieu REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_DEF=$(VIEWS_INPUTS)/top.def \
 	    REPORT_SPEF=$(CLUSTER_VIEWS)/ieu.spef REPORT_SDC=constraints/ieu_$$mode.sdc \
 	    REPORT_BLOCK_LEF=$(VIEWS_INPUTS)/lane.lef REPORT_BLOCK_LIB=$(VIEWS_INPUTS)/lane_$$corner.lib \

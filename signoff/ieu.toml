@@ -28,7 +28,7 @@ reason = "scan flops are swapped in and stitched by the flow after the floorplan
 name = "ieu_lane"
 lef = "build/ieu_lane/views/ieu_lane.lef"
 gds = "build/ieu_lane/final.gds"
-lib = { slow = "build/ieu_lane/views/ieu_lane_ss.lib", typical = "build/ieu_lane/views/ieu_lane_tt.lib", fast = "build/ieu_lane/views/ieu_lane_ff.lib" }
+lib = { slow = "build/ieu_lane/views/bound/ieu_lane_ss.lib", typical = "build/ieu_lane/views/bound/ieu_lane_tt.lib", fast = "build/ieu_lane/views/bound/ieu_lane_ff.lib" }
 
 # Each lane draws the power of a whole run of its own (9.14 mW, workload at TT). It is stated here because the
 # default takes it from a run on this very GDS, and without one it counts none; the lane's last run on its present

@@ -18,29 +18,41 @@ def wrapper(netlist, out):
     open(out, "w").write("\n".join(lines) + "\n")
 
 
-def table(prefix, corners):
+def table(prefix, view_side, bound, corners):
     rows = {}
     for corner in corners:
-        for side in ("netlist", "view"):
+        for side in ("netlist", view_side):
             for line in open(f"{prefix}.{corner}.{side}"):
                 group, direction, kind, slack = line.split()
                 rows.setdefault((group, direction), {})[(corner, kind, side)] = slack
     print("group direction " + " ".join(f"{c}_{k}_{s}" for c in corners for k in ("max", "min")
                                          for s in ("netlist", "view", "difference")))
+    failed = []
+    pessimism = 0.0
     for (group, direction), values in rows.items():
         cells = []
         for corner in corners:
             for kind in ("max", "min"):
                 netlist = values.get((corner, kind, "netlist"), "-")
-                view = values.get((corner, kind, "view"), "-")
+                view = values.get((corner, kind, view_side), "-")
                 if "-" in (netlist, view):
                     sys.exit(f"compare: {group} {direction} {corner} {kind} has no path on one side")
-                cells += [netlist, view, f"{float(view) - float(netlist):+.1f}"]
+                difference = float(view) - float(netlist)
+                if difference > bound:
+                    failed.append(f"{group} {direction} {corner} {kind} ({difference:+.1f} ps)")
+                pessimism = max(pessimism, -difference)
+                cells += [netlist, view, f"{difference:+.1f}"]
         print(f"{group} {direction} " + " ".join(cells))
+    print(f"largest pessimism {pessimism:.1f} ps")
+    if failed:
+        print(f"lane views: the view reads {len(failed)} groups better than the netlist by more than {bound:g} ps: "
+              + ", ".join(failed))
+        sys.exit(1)
+    print(f"lane views: no group reads better in the view than in the netlist by more than {bound:g} ps")
 
 
 if __name__ == "__main__":
     if sys.argv[1] == "wrapper":
         wrapper(sys.argv[2], sys.argv[3])
     else:
-        table(sys.argv[2], sys.argv[3:])
+        table(sys.argv[2], sys.argv[3], float(sys.argv[4]), sys.argv[5:])

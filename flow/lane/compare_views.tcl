@@ -16,7 +16,7 @@ if {$::env(COMPARE_SIDE) eq "netlist"} {
     read_spef $views/ieu_lane.spef
 } else {
     read_lef $views/ieu_lane.lef
-    read_liberty $views/ieu_lane_$corner.lib
+    read_liberty $::env(COMPARE_LIB)
     read_verilog $::env(COMPARE_WRAPPER)
     link_design ieu_lane_view
 }
@@ -68,4 +68,10 @@ foreach group {disp_* cfg_* flush_* core_rst_n wake_* partner_a_issue_* partner_
         if {[llength $outputs]} { puts $out "$group out $kind [worst $kind -to $outputs]" }
     }
 }
+close $out
+
+# and every port on its own, for the views' shifts
+source $root/flow/views/port_groups.tcl
+set out [open $::env(COMPARE_OUT).pins w]
+report_port_slacks $out "$::env(COMPARE_SIDE) func $corner"
 close $out

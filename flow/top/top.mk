@@ -6,6 +6,11 @@ LANE_LEF ?= $(LANE)/views/ieu_lane.lef
 LANE_LIB ?= $(LANE)/views/ieu_lane_ss.lib
 LANE_FAST_LIB ?= $(LANE)/views/ieu_lane_ff.lib
 
+# The views moved to the lane's netlist read no port better than it. The layout is built on the written views, and
+# the ECO and the sign-off time the routed top with the moved ones.
+LANE_BOUND = $(LANE)/views/bound
+LANE_BOUND_VIEWS = $(addprefix $(LANE_BOUND)/ieu_lane_,ss.lib tt.lib ff.lib)
+
 TOP_SOURCES = rtl/ieu_pkg.sv rtl/ieu_clock_gate.sv rtl/ieu_dispatch.sv rtl/ieu_tag_repeater.sv rtl/ieu_late_bypass.sv \
     rtl/ieu_redirect_pick.sv rtl/ieu_lane.sv rtl/ieu.sv
 TOP_SDC = constraints/ieu_func.sdc constraints/ieu_shift.sdc
@@ -15,6 +20,8 @@ TOP_FLOW = flow/common/procs.tcl flow/common/scan.tcl flow/top/ports.tcl
 LANE_VIEWS_HASH = $(shell sha256sum $(LANE_LEF) $(LANE_LIB) $(LANE_FAST_LIB) | cut -c1-16)
 
 TOP_LAYOUT = TOP_BUILD=$(TOP) LANE_LEF=$(abspath $(LANE_LEF)) LANE_LIB=$(abspath $(LANE_LIB)) LANE_FAST_LIB=$(abspath $(LANE_FAST_LIB))
+TOP_ECO_LAYOUT = TOP_BUILD=$(TOP) LANE_LEF=$(abspath $(LANE_LEF)) LANE_LIB=$(abspath $(LANE_BOUND)/ieu_lane_ss.lib) \
+    LANE_FAST_LIB=$(abspath $(LANE_BOUND)/ieu_lane_ff.lib)
 
 .PHONY: synth-top floorplan-top place-top
 
@@ -79,18 +86,29 @@ $(TOP)/4_cts.odb: $(TOP)/4_cts.stamp
 	@$(call log_excerpt,$(TOP)/4_cts.log)
 	@cat $(TOP)/4_cts.trunk.rpt $(TOP)/4_cts.balance.rpt $(TOP)/4_cts.scenes.rpt $(TOP)/4_cts.area.rpt $(TOP)/4_cts.vt.rpt
 
-# global and detailed routing on M2 to M7, then an ECO round only where the routed top still misses
-$(TOP)/5_route.stamp: $(TOP)/4_cts.odb flow/top/route.tcl flow/top/clock.tcl flow/top/eco.tcl flow/top/routing.tcl flow/common/extract.tcl $(TOP_FLOW) $(TOP_SDC) FORCE
+# global and detailed routing on M2 to M7
+$(TOP)/5_route.stamp: $(TOP)/4_cts.odb flow/top/route.tcl flow/top/clock.tcl flow/top/routing.tcl flow/common/extract.tcl $(TOP_FLOW) $(TOP_SDC) FORCE
 	$(call stamp,$(TOOL_VERSIONS) $(LANE_VIEWS_HASH))
 
-$(TOP)/final.def: $(TOP)/5_route.stamp
-	rm -f $(TOP)/5_route.scenes.rpt $(TOP)/5_route.balance.rpt $(TOP)/6_eco.scenes.rpt
+$(TOP)/5_route.odb: $(TOP)/5_route.stamp
+	rm -f $(TOP)/5_route.scenes.rpt $(TOP)/5_route.balance.rpt
 	$(TOP_LAYOUT) $(call layout,flow/top/route.tcl,$(TOP)/5_route.log)
-	$(TOP_LAYOUT) $(call layout,flow/top/eco.tcl,$(TOP)/6_eco.log)
-	$(TOP_LAYOUT) ECO_FINISH=1 $(call layout,flow/top/eco.tcl,$(TOP)/6_eco.finish.log)
-	$(call log_check,$(TOP)/5_route.log $(TOP)/6_eco.log $(TOP)/6_eco.finish.log)
-	@$(call log_excerpt,$(TOP)/5_route.log $(TOP)/6_eco.log $(TOP)/6_eco.finish.log)
-	@cat $(TOP)/5_route.congestion.rpt $(TOP)/5_route.balance.rpt $(TOP)/6_eco.scenes.rpt $(TOP)/6_eco.area.rpt
+	$(call log_check,$(TOP)/5_route.log)
+	@$(call log_excerpt,$(TOP)/5_route.log)
+	@cat $(TOP)/5_route.congestion.rpt $(TOP)/5_route.balance.rpt
+
+# an ECO round only where the routed top still misses, timed through the moved lane views
+$(TOP)/6_eco.stamp: $(TOP)/5_route.odb flow/top/eco.tcl flow/top/clock.tcl flow/top/routing.tcl flow/common/extract.tcl $(TOP_FLOW) $(TOP_SDC) FORCE
+	@for view in $(LANE_BOUND_VIEWS); do [ -f $$view ] || { echo "top ECO: no $$view (make views-lane)"; exit 1; }; done
+	$(call stamp,$(TOOL_VERSIONS) $(LANE_VIEWS_HASH) $(shell cat $(LANE_BOUND_VIEWS) 2>/dev/null | sha256sum | cut -c1-16))
+
+$(TOP)/final.def: $(TOP)/6_eco.stamp
+	rm -f $(TOP)/6_eco.scenes.rpt
+	$(TOP_ECO_LAYOUT) $(call layout,flow/top/eco.tcl,$(TOP)/6_eco.log)
+	$(TOP_ECO_LAYOUT) ECO_FINISH=1 $(call layout,flow/top/eco.tcl,$(TOP)/6_eco.finish.log)
+	$(call log_check,$(TOP)/6_eco.log $(TOP)/6_eco.finish.log)
+	@$(call log_excerpt,$(TOP)/6_eco.log $(TOP)/6_eco.finish.log)
+	@cat $(TOP)/6_eco.scenes.rpt $(TOP)/6_eco.area.rpt
 	@grep -h "^eco: " $(TOP)/6_eco.log $(TOP)/6_eco.finish.log
 
 $(TOP)/final.odb $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.def

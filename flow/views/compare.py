@@ -3,52 +3,41 @@ import re
 import sys
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--pair", nargs=3, action="append", required=True, metavar=("CORNER", "FLAT", "MODEL"),
-                    help="port group slacks of the flat timing and of the model at one corner")
-parser.add_argument("--insertion", required=True)
-parser.add_argument("--ocv", type=float, required=True)
-parser.add_argument("--margin", type=float, required=True)
+parser.add_argument("--pair", nargs=2, action="append", required=True, metavar=("FLAT", "MODEL"),
+                    help="port group slacks of the flat timing and of the model in its harness, one mode and corner")
+parser.add_argument("--bound", type=float, required=True, help="ps by which the model may read a group better")
 parser.add_argument("--out", required=True)
 arguments = parser.parse_args()
 
 line_format = re.compile(r"^group (flat|harness) (\w+) (\w+) (\w+) (in|out) setup (-?[\d.]+) hold (-?[\d.]+)$")
 
 
-def read_groups(name):
+def read_groups(name, side):
     groups = {}
     with open(name) as file:
         for line in file:
             match = line_format.match(line.strip())
-            if not match:
+            if not match or match[1] != side:
                 sys.exit(f"{name}: unparsed line: {line.rstrip()}")
-            groups[(match[2], match[4])] = (match[5], float(match[6]), float(match[7]))
+            groups[(match[2], match[3], match[4])] = (match[5], float(match[6]), float(match[7]))
     if not groups:
         sys.exit(f"{name}: no port groups")
     return groups
 
 
-insertion = {}
-with open(arguments.insertion) as file:
-    for line in file:
-        clock, corner, value = line.split()
-        insertion[corner] = float(value)
-
 rows = []
-worst = 0.0
 failed = []
-for corner, flat_name, model_name in arguments.pair:
-    if corner not in insertion:
-        sys.exit(f"{arguments.insertion}: no insertion delay at {corner}")
-    tolerance = 2 * arguments.ocv * insertion[corner] + arguments.margin
-    flat, model = read_groups(flat_name), read_groups(model_name)
+pessimism = {}
+for flat_name, model_name in arguments.pair:
+    flat, model = read_groups(flat_name, "flat"), read_groups(model_name, "harness")
     if set(flat) != set(model):
-        sys.exit(f"{corner}: the groups differ: flat {sorted(flat)}, model {sorted(model)}")
-    for (mode, name), (direction, flat_setup, flat_hold) in flat.items():
-        model_setup, model_hold = model[(mode, name)][1:]
+        sys.exit(f"{model_name}: the groups differ from {flat_name}")
+    for (mode, corner, name), (direction, flat_setup, flat_hold) in flat.items():
+        model_setup, model_hold = model[(mode, corner, name)][1:]
         setup, hold = model_setup - flat_setup, model_hold - flat_hold
-        worst = max(worst, abs(setup), abs(hold))
-        if max(abs(setup), abs(hold)) > tolerance:
-            failed.append(f"{mode} {corner} {name}")
+        if max(setup, hold) > arguments.bound:
+            failed.append(f"{mode} {corner} {name} ({max(setup, hold):+.1f} ps)")
+        pessimism[corner] = max(pessimism.get(corner, 0.0), -setup, -hold)
         rows.append((mode, corner, name, direction, flat_setup, model_setup, setup, flat_hold, model_hold, hold))
 
 header = ("mode", "corner", "group", "dir", "flat setup", "model setup", "difference", "flat hold", "model hold",
@@ -58,13 +47,15 @@ lines = ["  ".join(f"{text:>{width}}" for text, width in zip(header, widths))]
 for row in rows:
     cells = list(row[:4]) + [f"{value:+.1f}" for value in row[4:]]
     lines.append("  ".join(f"{text:>{width}}" for text, width in zip(cells, widths)))
-lines.append("slacks in ps; difference = model - flat, positive where the model is the more optimistic")
-for corner in sorted({pair[0] for pair in arguments.pair}):
-    lines.append(f"{corner}: mean insertion delay {insertion[corner]:.1f} ps, tolerance "
-                 f"{2 * arguments.ocv * insertion[corner] + arguments.margin:.1f} ps "
-                 f"(twice {arguments.ocv:g} of the insertion, and {arguments.margin:g} ps)")
-verdict = "agree" if not failed else f"DISAGREE on {', '.join(failed)}"
-lines.append(f"views compare: model and flat {verdict}, largest difference {worst:.1f} ps")
+lines.append("slacks in ps; difference = model - flat, positive where the model reads the group better")
+lines.append("largest pessimism by corner: " + ", ".join(f"{corner} {value:.1f} ps" for corner, value in
+                                                        sorted(pessimism.items())))
+if failed:
+    lines.append(f"views compare: the model reads {len(failed)} groups better than the flat timing by more than "
+                 f"{arguments.bound:g} ps: {', '.join(failed)}")
+else:
+    lines.append(f"views compare: no group reads better in the model than in the flat timing by more than "
+                 f"{arguments.bound:g} ps")
 
 with open(arguments.out, "w") as file:
     file.write("\n".join(lines) + "\n")

@@ -14,3 +14,8 @@ if {$flat_status} { puts "flat groups: the flat timing has negative slack in $mo
 set file [open $::env(VIEWS_GROUPS) w]
 report_port_groups $file $mode "flat $mode $corner"
 close $file
+if {[info exists ::env(VIEWS_PINS)]} {
+    set file [open $::env(VIEWS_PINS) w]
+    report_port_slacks $file "flat $mode $corner"
+    close $file
+}

@@ -35,3 +35,8 @@ set_clock_latency [expr {-$insertion}] [get_pins u_ieu/core_clk]
 set file [open $::env(VIEWS_GROUPS) w]
 report_port_groups $file $mode "harness $mode $corner"
 close $file
+if {[info exists ::env(VIEWS_PINS)]} {
+    set file [open $::env(VIEWS_PINS) w]
+    report_port_slacks $file "harness $mode $corner"
+    close $file
+}

@@ -41,4 +41,4 @@ close $file
 read_sdc $work/model_$corner.sdc
 set_propagated_clock [all_clocks]
 
-write_timing_model -library_name ieu_$corner -cell_name ieu $views/ieu_$corner.lib
+write_timing_model -library_name ieu_$corner -cell_name ieu $work/ieu_$corner.written.lib

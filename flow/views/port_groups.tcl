@@ -30,3 +30,25 @@ proc report_port_groups {file mode label} {
         puts $file $line
     }
 }
+
+# worst slack at every data port, each edge apart, one line a port; "-" where no path reaches it
+proc report_port_slacks {file label} {
+    set clock_ports [get_ports -quiet [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]]
+    set count 0
+    foreach port [get_ports *] {
+        if {[lsearch -exact $clock_ports $port] >= 0} continue
+        if {[get_property $port direction] ni {input output}} continue
+        set values {}
+        foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+            set slack [get_property $port $property]
+            if {![string is double -strict $slack] || abs($slack) > 1e6} {
+                lappend values -
+            } else {
+                lappend values [format %.2f $slack]
+            }
+        }
+        puts $file [format "pin %s %s %s %s" $label [get_full_name $port] [get_property $port direction] [join $values " "]]
+        incr count
+    }
+    if {$count == 0} { error "port slacks: no ports" }
+}

@@ -37,7 +37,7 @@ checks-inputs:
 	  cp $(LANE)/final.def $(CHECK_INPUTS)/lane.def && \
 	  cp $(LANE)/3_place.chains.txt $(CHECK_INPUTS)/lane.chains.txt && \
 	  cp $(LANE)/views/ieu_lane.lef $(CHECK_INPUTS)/lane.lef && \
-	  for corner in ss tt ff; do cp $(LANE)/views/ieu_lane_$$corner.lib $(CHECK_INPUTS)/lane_$$corner.lib || exit 1; done && \
+	  for corner in ss tt ff; do cp $(LANE)/views/bound/ieu_lane_$$corner.lib $(CHECK_INPUTS)/lane_$$corner.lib || exit 1; done && \
 	  EXTRACT_DEF=$(LANE)/final.def EXTRACT_SPEF=$(CHECK_INPUTS)/lane.spef EXTRACT_LEFS= \
 	    openroad -no_splash -no_init -threads 8 -exit flow/common/extract.tcl > $(CHECK_INPUTS)/lane.extract.log 2>&1 && \
 	  for corner in ss tt ff; do cp $(CHECK_INPUTS)/lane.spef $(CHECK_INPUTS)/lane_$$corner.spef || exit 1; done && \

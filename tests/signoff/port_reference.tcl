@@ -6,7 +6,7 @@ foreach name [list $::env(FLAT_TOP_NETLIST) $::env(FLAT_TOP_SPEF) $::env(FLAT_SD
 }
 
 # kit views of the corner and the lane's view
-set corner_code [dict get {ss SS ff FF} $corner]
+set corner_code [dict get {ss SS tt TT ff FF} $corner]
 set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach vt {LVT SLVT} {
     foreach name [list AO_${vt}_${corner_code}_nldm_211120.lib.gz INVBUF_${vt}_${corner_code}_nldm_220122.lib.gz \
