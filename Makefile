@@ -2,6 +2,7 @@ include tools/tools.mk
 include flow/top/top.mk
 include tests/signoff/checks.mk
 include flow/views.mk
+include flow/clock.mk
 
 LANE ?= build/ieu_lane
 IQ_DEPTH ?=
@@ -250,7 +251,7 @@ check:
 .PHONY: signoff
 signoff:
 	@failed=""; for target in signoff-lane views-lane compare-lane-views compare-lane-views-bad signoff-top check-top-routed own-checks \
-	    views views-compare views-compare-bad views-abstract-bad views-match-bad reports; do \
+	    views views-compare views-compare-bad views-abstract-bad views-match-bad cluster-clock cluster-clock-bad reports; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
