@@ -178,40 +178,49 @@ $(COMPARE)/wrapper.v: $(LANE)/final.v flow/lane/compare_views.py
 	mkdir -p $(COMPARE)
 	python3 flow/lane/compare_views.py wrapper $< $@
 
+# a run is MODE_CORNER
+LANE_COMPARE_RUNS = $(foreach mode,func shift,$(foreach corner,ss tt ff,$(mode)_$(corner)))
+
 $(COMPARE)/slack.%.netlist: $(LANE)/views/ieu_lane.lef flow/lane/compare_views.tcl flow/views/port_groups.tcl
 	mkdir -p $(COMPARE)
-	$(LANE_COMPARE) COMPARE_CORNER=$* COMPARE_SIDE=netlist COMPARE_DB=$(abspath $(LANE)/final.odb) COMPARE_OUT=$@ \
+	run=$*; $(LANE_COMPARE) COMPARE_MODE=$${run%_*} COMPARE_CORNER=$${run#*_} COMPARE_SIDE=netlist \
+	  COMPARE_DB=$(abspath $(LANE)/final.odb) COMPARE_OUT=$@ \
 	  $(call timing_session,flow/lane/compare_views.tcl,$(COMPARE)/$*.netlist.log) || \
 	  { tail -n 15 $(COMPARE)/$*.netlist.log; rm -f $@; exit 1; }
 
-# $(call lane_view_slacks,CORNER,LIB,OUT): the view as a black box, budgets moved by the netlist's mean arrival
-lane_view_slacks = mean=$$(sed -n 's/^compare mean_arrival //p' $(COMPARE)/$(1).netlist.log); \
-    [ -n "$$mean" ] || { echo "compare: no mean arrival at $(1)"; exit 1; }; \
-    $(LANE_COMPARE) COMPARE_CORNER=$(1) COMPARE_SIDE=view COMPARE_LIB=$(2) COMPARE_MEAN=$$mean COMPARE_OUT=$(3) \
+# $(call lane_view_slacks,RUN,LIB,OUT): the view as a black box, budgets moved by the netlist's mean arrival
+lane_view_slacks = run=$(1); mean=$$(sed -n 's/^compare mean_arrival //p' $(COMPARE)/$(1).netlist.log); \
+    [ -n "$$mean" ] || { echo "compare: no mean arrival in $(1)"; exit 1; }; \
+    $(LANE_COMPARE) COMPARE_MODE=$${run%_*} COMPARE_CORNER=$${run\#*_} COMPARE_SIDE=view COMPARE_LIB=$(2) \
+      COMPARE_MEAN=$$mean COMPARE_OUT=$(3) \
       $(call timing_session,flow/lane/compare_views.tcl,$(3).log) || { tail -n 15 $(3).log; rm -f $(3); exit 1; }
 
-$(COMPARE)/slack.%.written: $(LANE)/views/ieu_lane_%.lib $(COMPARE)/slack.%.netlist $(COMPARE)/wrapper.v
+.SECONDEXPANSION:
+$(COMPARE)/slack.%.written: $(LANE)/views/ieu_lane_$$(lastword $$(subst _, ,$$*)).lib $(COMPARE)/slack.%.netlist \
+    $(COMPARE)/wrapper.v
 	$(call lane_view_slacks,$*,$<,$@)
 
-$(LANE_BOUND)/ieu_lane_%.lib: $(LANE)/views/ieu_lane_%.lib $(COMPARE)/slack.%.netlist $(COMPARE)/slack.%.written \
-    flow/views/bound_model.py
+$(LANE_BOUND)/ieu_lane_%.lib: $(LANE)/views/ieu_lane_%.lib flow/views/bound_model.py \
+    $$(foreach mode,func shift,$(COMPARE)/slack.$$(mode)_$$*.netlist $(COMPARE)/slack.$$(mode)_$$*.written)
 	mkdir -p $(LANE_BOUND)
-	python3 flow/views/bound_model.py $< $@.new --pair $(COMPARE)/slack.$*.netlist.pins $(COMPARE)/slack.$*.written.pins \
+	python3 flow/views/bound_model.py $< $@.new \
+	  $(foreach mode,func shift,--pair $(COMPARE)/slack.$(mode)_$*.netlist.pins $(COMPARE)/slack.$(mode)_$*.written.pins) \
 	  --margin $(VIEWS_MARGIN_PS) --derate $(VIEWS_DERATES) --report $(COMPARE)/bound_$*.txt
 	mv $@.new $@
 
-$(COMPARE)/slack.%.bound: $(LANE_BOUND)/ieu_lane_%.lib $(COMPARE)/slack.%.netlist $(COMPARE)/wrapper.v
+$(COMPARE)/slack.%.bound: $(LANE_BOUND)/ieu_lane_$$(lastword $$(subst _, ,$$*)).lib $(COMPARE)/slack.%.netlist \
+    $(COMPARE)/wrapper.v
 	$(call lane_view_slacks,$*,$<,$@)
 
 .PRECIOUS: $(COMPARE)/slack.%.netlist $(COMPARE)/slack.%.written $(COMPARE)/slack.%.bound
 
-compare-lane-views: $(foreach corner,ss tt ff,$(COMPARE)/slack.$(corner).netlist $(COMPARE)/slack.$(corner).bound)
-	python3 flow/lane/compare_views.py table $(COMPARE)/slack bound $(VIEWS_BOUND_PS) ss tt ff > $(COMPARE)/table.txt; \
-	  status=$$?; cat $(COMPARE)/table.txt; exit $$status
+compare-lane-views: $(foreach run,$(LANE_COMPARE_RUNS),$(COMPARE)/slack.$(run).netlist $(COMPARE)/slack.$(run).bound)
+	python3 flow/lane/compare_views.py table $(COMPARE)/slack bound $(VIEWS_BOUND_PS) $(LANE_COMPARE_RUNS) \
+	  > $(COMPARE)/table.txt; status=$$?; cat $(COMPARE)/table.txt; exit $$status
 
 # the views as the writer left them, which the top was built with, must fail
-compare-lane-views-bad: $(foreach corner,ss tt ff,$(COMPARE)/slack.$(corner).netlist $(COMPARE)/slack.$(corner).written)
-	@python3 flow/lane/compare_views.py table $(COMPARE)/slack written $(VIEWS_BOUND_PS) ss tt ff \
+compare-lane-views-bad: $(foreach run,$(LANE_COMPARE_RUNS),$(COMPARE)/slack.$(run).netlist $(COMPARE)/slack.$(run).written)
+	@python3 flow/lane/compare_views.py table $(COMPARE)/slack written $(VIEWS_BOUND_PS) $(LANE_COMPARE_RUNS) \
 	  > $(COMPARE)/table.written.txt; status=$$?; cat $(COMPARE)/table.written.txt; \
 	  [ $$status -ne 0 ] && grep -q "^lane views: the view reads .* better than the netlist" $(COMPARE)/table.written.txt
 

@@ -18,28 +18,31 @@ def wrapper(netlist, out):
     open(out, "w").write("\n".join(lines) + "\n")
 
 
-def table(prefix, view_side, bound, corners):
+def table(prefix, view_side, bound, runs):
     rows = {}
-    for corner in corners:
+    for run in runs:
         for side in ("netlist", view_side):
-            for line in open(f"{prefix}.{corner}.{side}"):
+            for line in open(f"{prefix}.{run}.{side}"):
                 group, direction, kind, slack = line.split()
-                rows.setdefault((group, direction), {})[(corner, kind, side)] = slack
-    print("group direction " + " ".join(f"{c}_{k}_{s}" for c in corners for k in ("max", "min")
+                rows.setdefault((group, direction), {})[(run, kind, side)] = slack
+    print("group direction " + " ".join(f"{r}_{k}_{s}" for r in runs for k in ("max", "min")
                                          for s in ("netlist", "view", "difference")))
     failed = []
     pessimism = 0.0
     for (group, direction), values in rows.items():
         cells = []
-        for corner in corners:
+        for run in runs:
             for kind in ("max", "min"):
-                netlist = values.get((corner, kind, "netlist"), "-")
-                view = values.get((corner, kind, view_side), "-")
-                if "-" in (netlist, view):
-                    sys.exit(f"compare: {group} {direction} {corner} {kind} has no path on one side")
+                netlist = values.get((run, kind, "netlist"), "-")
+                view = values.get((run, kind, view_side), "-")
+                if netlist == "-":
+                    cells += [netlist, view, "-"]
+                    continue
+                if view == "-":
+                    sys.exit(f"compare: {group} {direction} {run} {kind} has a path in the netlist and none in the view")
                 difference = float(view) - float(netlist)
                 if difference > bound:
-                    failed.append(f"{group} {direction} {corner} {kind} ({difference:+.1f} ps)")
+                    failed.append(f"{group} {direction} {run} {kind} ({difference:+.1f} ps)")
                 pessimism = max(pessimism, -difference)
                 cells += [netlist, view, f"{difference:+.1f}"]
         print(f"{group} {direction} " + " ".join(cells))

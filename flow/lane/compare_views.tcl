@@ -21,17 +21,26 @@ if {$::env(COMPARE_SIDE) eq "netlist"} {
     link_design ieu_lane_view
 }
 
-# The budgets count from the mean clock arrival at the lane's registers. The view has no registers, so both sides
-# take the budgets from the clock edge at the lane's pin, moved by the mean arrival that the netlist gives.
-set file [open $views/ieu_lane_func.sdc]
+# the mode's constraints without their driving cells, as the views were written
+set mode $::env(COMPARE_MODE)
+set clock [dict get {func core_clk shift scan_clk} $mode]
+set file [open $root/constraints/ieu_lane_$mode.sdc]
 set text [read $file]
 close $file
-if {![regsub {set outside \[at_mean_arrival core_clk\]} $text {set outside {-clock core_clk}} text]} {
+if {![regsub -all -line {^set_driving_cell .*$} $text {} text]} { error "compare: no set_driving_cell to leave out" }
+set sdc $::env(COMPARE_OUT).mode.sdc
+set file [open $sdc w]
+puts -nonewline $file $text
+close $file
+
+# The budgets count from the mean clock arrival at the lane's registers. The view has no registers, so both sides
+# take the budgets from the clock edge at the lane's pin, moved by the mean arrival that the netlist gives.
+if {![regsub "set outside \\\[at_mean_arrival $clock\\\]" $text "set outside {-clock $clock}" text]} {
     error "compare: the SDC takes no mean arrival"
 }
 if {$::env(COMPARE_SIDE) eq "netlist"} {
-    read_sdc $views/ieu_lane_func.sdc
-    set mean [mean_clock_arrival core_clk]
+    read_sdc $sdc
+    set mean [mean_clock_arrival $clock]
     puts [format "compare mean_arrival %.1f" $mean]
 } else {
     set mean $::env(COMPARE_MEAN)
@@ -73,5 +82,5 @@ close $out
 # and every port on its own, for the views' shifts
 source $root/flow/views/port_groups.tcl
 set out [open $::env(COMPARE_OUT).pins w]
-report_port_slacks $out "$::env(COMPARE_SIDE) func $corner"
+report_port_slacks $out "$::env(COMPARE_SIDE) $mode $corner"
 close $out
