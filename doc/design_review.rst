@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements
 and the plan. They worked concrete cases through it, recomputed its budgets and reported only faults that they could
-show with a failing case. Findings R1 to R9 come from that review, S1 to S3 from a second reading of the plan, and C1 to C7 from a reading of
-the signed-off builds of run 024, their flows and records.
+show with a failing case. Findings R1 to R9 come from that review, S1 to S3 from a second reading of the plan, C1 to
+C7 from a reading of the signed-off builds of run 024, their flows and records, and H1 to H4 from timing the hand-off
+views of release 1.0 as chip integration would.
 Every fix is now part of the plan and of :doc:`interface` or :doc:`floorplan`.
 
 Each finding is covered by a run of the testbench (named by its run name), by the floorplan check, or by a placement
@@ -192,3 +193,31 @@ in the README, or is still planned.
      - The floorplan check reports the cell density of the top's own rows, with the lanes' outlines taken out.
      - ``check-top-routed``
      - passes
+   * - H1
+     - The cluster's model of release 1.0 read every input group 20 to 33 ps better in hold and 23 to 27 ps better in
+       setup than the flat timing at SS, so a neighbour's path that it passed by 20 ps could fail on the layout. Its
+       compare accepted 45.5 ps either way, and TT was not compared.
+     - high
+     - Each arc is moved per port to the flat timing plus 0.5 ps. The compare is one-sided (at most 1 ps better) at
+       SS, TT and FF, and the written models are its failing twin. The integration notes state the derates,
+       uncertainty and clock latency with which the model is timed.
+     - ``views-compare``, ``views-compare-bad``, runs 028 and 031
+     - passes
+   * - H2
+     - The lane's views, which the top is signed off with, read ``cfg_*`` and ``flush_*`` 7.4 and 4.5 ps better than
+       the lane's netlist at SS.
+     - medium
+     - The lane's views are moved per port to the lane's netlist in the same way, at SS, TT and FF. The top's ECO and
+       sign-off use the moved views, and the top was re-closed by its ECO stage on the same layout.
+     - ``compare-lane-views``, ``compare-lane-views-bad``, runs 028 and 031
+     - passes
+   * - H3
+     - The README's clock skew of 34.6 ps at SS counts only the top's own registers, while the cluster's registers
+       spread from 356.3 to 445.8 ps in ``make reports``.
+     - low
+     - ``make cluster-clock`` times the flat cluster and gives the arrival at all 32,394 registers at SS, TT and FF,
+       split into top, lanes and path classes. The README and integration notes give these figures and name the
+       sign-off's figure as one level's.
+     - ``cluster-clock``, ``cluster-clock-bad``, runs 029 and 031
+     - passes
+

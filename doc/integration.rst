@@ -75,22 +75,47 @@ routed within that distance of the cluster's edge.
 Timing models
 ~~~~~~~~~~~~~
 
-Each corner's model is written by ``write_timing_model`` in a layout session of its own, with only that corner's
-cell views loaded, so that the fast model cannot take the slow corner's delays. The session reads the cluster flat:
-the routed netlists of the top and the lane, the lane's extraction read into each of the eight copies with
-``read_spef -path``, and the top's extraction, both with the cuts' resistance. Flat is preferred over the lanes'
-own Liberty because the arcs that cross a lane then rest on the lane's netlist and wires rather than on a second
-model, and because it is the same timing as the project's flat check that the model is compared with below.
+Each corner's model is first written by ``write_timing_model`` in a layout session of its own, with only that
+corner's cell views loaded, so that the fast model cannot take the slow corner's delays. The session reads the
+cluster flat: the routed netlists of the top and the lane, the lane's extraction read into each of the eight copies
+with ``read_spef -path``, and the top's extraction, both with the cuts' resistance. Flat is preferred over the
+lanes' own Liberty because the arcs that cross a lane then rest on the lane's netlist and wires rather than on a
+second model. The session's constraints are the cluster's ``func`` constraints without the ``set_driving_cell``
+lines, which the model would count into every arc, and without the case analysis on ``scan_en``, so that the one
+model also carries the arcs of the scan ports for the shift mode. The model gives the spread of the insertion delay
+over all registers as the clock pin's ``min_clock_tree_path`` and ``max_clock_tree_path``.
 
-The model's constraints are the cluster's ``func`` constraints without the ``set_driving_cell`` lines, which the
-model would count into every arc, and without the case analysis on ``scan_en``, so that the one model also carries
-the arcs of the scan ports for the shift mode. The clocks are propagated through the routed tree, and the model
-gives the spread of the insertion delay over all registers as the clock pin's ``min_clock_tree_path`` and
-``max_clock_tree_path``. The model writer sets the derates aside, so every arc is a nominal delay, and the user's
-own on-chip variation applies to the model as to a cell.
+The written model holds the cluster's own on-chip variation in the setup and hold arcs of its inputs, and nominal
+delays in the arcs of its outputs. It does not hold the variation at the far end of each port path, which the
+project's budgets include. These count from the reference register nearest the mean clock arrival, with the 5%
+derates on that register's own clock path (27.8 ps either way at SS), less the common-path credit that it shares
+with the register at the other end. Each arc is therefore moved, port by port and edge by edge, by the amount by
+which the written model in the check harness below reads that port better than the flat timing, plus 0.5 ps, the
+larger over the two modes (``flow/views/bound_model.py``). The shapes of the tables over slew and load stay the
+writer's. An output has an early and a late arc, and where the reference gives a top register more credit than the
+window between them, the early arc ends above the late one. A tool that takes the worse arc for each check then
+stays pessimistic there, by up to 16 ps at SS.
 
-The lane's models are those that the top is built and signed off with (``make views-lane``), written in the same
-way from the lane's routed layout and the same extraction.
+The lane's models are those that the top is signed off with. They are written in the same way from the lane's routed
+layout and the same extraction, then moved against the lane's netlist on the same wires and constraints, port by
+port, with the budgets counted from the lane's clock pin moved by its mean arrival (``make compare-lane-views``).
+The top's layout up to routing is built on the written lane models, and its ECO stage and sign-off use the moved
+ones.
+
+Timing the model
+~~~~~~~~~~~~~~~~
+
+The model is timed as the check below times it, and bounds the flat timing only in this way:
+
+- The chip's derates apply to the model as to a cell: 0.95 early and 1.05 late on cell and net delays, as in the
+  hand-off SDC files. These reach the output arcs, which are nominal. No ``-cell_check`` derate may be set on the
+  cluster, because its check arcs already hold the cluster's own variation.
+- Clock uncertainty is 30 ps in setup and 10 ps in hold, as in the hand-off SDC files.
+- ``core_clk`` is propagated and reaches the cluster's pin early by the mean insertion delay of
+  ``ieu_insertion.txt`` (`Clock and reset`_). Where the chip's tree is not built, set that latency on the pin with
+  ``set_clock_latency`` on a propagated clock. With an ideal clock the layout tool instead places the pin early by
+  the model's own clock tree paths, which is not the mean.
+- The port budgets count from the ideal clock edge at the neighbours' registers, as the hand-off SDC files give them.
 
 Constraints
 ~~~~~~~~~~~
@@ -107,117 +132,157 @@ Checking the model
 ------------------
 
 ``make views-compare`` times the cluster's model in a small harness with the same ports and the hand-off
-constraints of each mode, with ``core_clk`` propagated and arriving at the model's pin early by the mean insertion
-delay. It compares the worst setup and hold slack of each port group with the project's flat timing of the assembled
-cluster (``tests/signoff/flat_timing.tcl`` on both netlists with their parasitics, with the port reference that
-``tests/signoff/port_reference.tcl`` finds), in both modes at SS and FF. The groups are those of the port table in
-:doc:`interface` in the ``func`` mode, and ``scan_in`` and ``scan_out`` in the ``shift`` mode. The check fails when
-a difference passes twice the on-chip variation of the mean insertion delay, plus 5 ps. ``make views-compare-bad``,
-which times the fast model against the slow flat timing, shows it failing. The table holds the ``func`` mode of the
-present build.
+constraints of each mode, as `Timing the model`_ says. It compares the worst setup and hold slack of each port group
+with the project's flat timing of the assembled cluster (``tests/signoff/flat_timing.tcl`` on both netlists with
+their parasitics, with the port reference that ``tests/signoff/port_reference.tcl`` finds), in both modes at SS, TT
+and FF. The groups are those of the port table in :doc:`interface` in the ``func`` mode, and ``scan_in`` and
+``scan_out`` in the ``shift`` mode. The check fails when the model reads any group better than the flat timing by
+more than 1 ps. ``make views-compare-bad`` times the models as the writer left them, which release 1.0 handed over,
+and fails on 24 of the 24 groups. ``make compare-lane-views`` holds the lane's models to the same rule against the
+lane's netlist at the three corners, and ``make compare-lane-views-bad`` shows it failing on the written ones.
+
+The table holds the worst slack of each group in ps, flat timing against the model, on the build of commit abd584a
+(run 028).
 
 .. list-table::
    :header-rows: 1
 
-   * - corner
+   * - mode
      - group
-     - flat setup (ps)
-     - model setup (ps)
-     - flat hold (ps)
-     - model hold (ps)
-   * - SS
+     - SS setup
+     - SS hold
+     - TT setup
+     - TT hold
+     - FF setup
+     - FF hold
+   * - ``func``
      - dispatch in
-     - +21.3
-     - +45.9
-     - +34.0
-     - +65.9
-   * - SS
+     - +20.6 / +20.1
+     - +33.9 / +33.4
+     - +157.2 / +156.7
+     - +21.2 / +20.7
+     - +230.3 / +229.8
+     - +11.6 / +11.1
+   * - ``func``
      - register-file address out
-     - +20.4
-     - +47.8
-     - +180.4
-     - +200.5
-   * - SS
+     - +23.0 / +22.5
+     - +179.0 / +178.5
+     - +137.0 / +136.5
+     - +135.2 / +134.7
+     - +199.5 / +199.0
+     - +107.3 / +106.8
+   * - ``func``
      - register-file data in
-     - +85.7
-     - +110.6
-     - +85.1
-     - +117.2
-   * - SS
+     - +82.3 / +81.8
+     - +86.6 / +86.1
+     - +246.9 / +246.4
+     - +52.1 / +51.7
+     - +337.8 / +337.3
+     - +31.5 / +31.0
+   * - ``func``
      - result buses out
-     - +21.4
-     - +48.7
-     - +101.5
-     - +121.5
-   * - SS
+     - +22.3 / +21.8
+     - +101.3 / +100.9
+     - +172.3 / +171.8
+     - +77.6 / +77.1
+     - +257.3 / +256.8
+     - +62.4 / +61.9
+   * - ``func``
      - load results in
-     - +26.5
-     - +49.9
-     - +13.0
-     - +45.8
-   * - SS
+     - +26.6 / +26.1
+     - +13.2 / +12.7
+     - +171.7 / +171.2
+     - +13.5 / +13.0
+     - +245.0 / +244.5
+     - +12.3 / +11.8
+   * - ``func``
      - completion and redirect out
-     - +41.7
-     - +43.2
-     - +44.7
-     - +51.5
-   * - FF
-     - dispatch in
-     - +229.7
-     - +244.6
-     - +11.2
-     - +30.7
-   * - FF
-     - register-file address out
-     - +194.1
-     - +210.8
-     - +108.2
-     - +120.4
-   * - FF
-     - register-file data in
-     - +339.8
-     - +354.7
-     - +28.8
-     - +50.1
-   * - FF
-     - result buses out
-     - +256.4
-     - +272.7
-     - +62.3
-     - +74.7
-   * - FF
-     - load results in
-     - +245.2
-     - +258.6
-     - +12.1
-     - +32.2
-   * - FF
-     - completion and redirect out
-     - +183.7
-     - +195.8
-     - +14.6
-     - +22.2
+     - +43.2 / +42.7
+     - +44.9 / +44.4
+     - +135.0 / +134.5
+     - +26.2 / +25.7
+     - +185.3 / +184.8
+     - +15.0 / +14.5
+   * - ``shift``
+     - ``scan_in``
+     - +5,469.0 / +5,468.5
+     - +37.9 / +37.4
+     - +5,589.6 / +5,589.1
+     - +26.4 / +25.9
+     - +5,659.4 / +5,658.9
+     - +13.6 / +13.1
+   * - ``shift``
+     - ``scan_out``
+     - +5,521.7 / +5,521.2
+     - +89.3 / +76.7
+     - +5,636.7 / +5,636.2
+     - +58.1 / +46.9
+     - +5,692.5 / +5,692.0
+     - +36.5 / +33.6
 
-The model reads better than the flat timing by 2 to 27 ps in setup and 7 to 33 ps in hold at SS, and by 12 to 17 ps
-in setup and 8 to 21 ps in hold at FF, and integration should expect that much. The scan ports in the shift mode
-agree as closely, but for the hold of ``scan_out``, which the model reads 20 ps worse at SS. The cause is the
-on-chip variation of the cluster's own clock tree. The flat timing derates the tree to each register and to the
-reference register that the budgets count from, less the part of the two paths that they share, while the model
-holds the nominal tree inside its arcs. The largest differences, on the hold of the input groups, come near 10% of
-the mean insertion delay (32.8 ps against 40.5 ps at SS). Integration should keep that much margin on the cluster's
-port paths where the flat figures are small, as for dispatch, the register-file address and the result buses at SS
-(about 20 ps).
+Every group reads 0.4 to 0.5 ps worse in the model than flat, but the hold of ``scan_out``, which reads 12.6 ps worse
+at SS. The scan outputs leave the chains at top registers that share most of their clock path with the reference,
+so their early arc lies above their late one (`Timing models`_). The model's figures hold only at the hand-off's
+drivers and loads (BUFx4 and 10 fF). With other drivers and loads the change of each arc is the writer's nominal one.
 
 Clock and reset
 ---------------
 
 ``core_clk`` enters at the centre of the south edge. The port budgets assume that the cluster's registers switch
 together with those of rename, the register file and the load-store unit, so the chip's tree must deliver
-``core_clk`` to the cluster's pin early by the mean insertion delay in ``ieu_insertion.txt``. On the present build
-it is 404.7 ps at SS, 304.2 ps at TT and 247.3 ps at FF. The model's clock tree paths give the spread over all
-registers, lanes included (368 to 424 ps at SS for a sharp rising edge). With an ideal clock the layout tool places
-the model's pin early by those paths of its own accord, which is not the mean. In the shift mode the scan shift
-clock arrives on the same pin (Clocking in :doc:`specification`).
+``core_clk`` to the cluster's pin early by the mean insertion delay in ``ieu_insertion.txt``, the mean arrival at
+the top's registers. On the build of run 028 it is 404.4 ps at SS, 304.0 ps at TT and 247.1 ps at FF. In the shift
+mode the scan shift clock arrives on the same pin (Clocking in :doc:`specification`).
+
+``make cluster-clock`` times the assembled cluster flat, top and lanes with their own extractions, and gives the
+clock arrival at each of its 32,394 registers (2,834 in the top and 3,695 in each lane), clock-gated ones included,
+and the skew that the worst paths of each class see. An arrival is taken midway between its early and late edge
+under the 5% derates. The figures are those of run 029.
+
+.. list-table:: Clock arrival at the cluster's registers (ps)
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - mean, all registers
+     - 409.0
+     - 312.9
+     - 258.1
+   * - earliest to latest, all registers
+     - 383.4 to 422.2
+     - 284.4 to 324.7
+     - 228.5 to 268.7
+   * - spread, all registers
+     - 38.8
+     - 40.2
+     - 40.3
+   * - mean of the top's registers
+     - 404.4
+     - 304.0
+     - 247.1
+   * - widest spread inside one lane
+     - 20.6
+     - 18.4
+     - 17.5
+   * - spread of the lanes' means
+     - 2.9
+     - 2.8
+     - 2.6
+   * - the top's mean against the lanes' mean
+     - -5.0
+     - -9.7
+     - -12.1
+
+The lanes' registers switch 5 to 12 ps after the top's, and the eight lanes lie within 3 ps of one another because
+they share one layout. Paths from the top into a lane see that offset as a gain in setup and a loss in hold, and
+paths from a lane into the top the reverse. The largest skew on a worst path is on hold into a lane at FF (+23 ps,
+with 19 ps of slack left). Inside a lane and inside the top the skew averages within 10 ps either way, and the
+partner paths between lanes see 3 to 6 ps on large slack. The on-chip variation of the separate top and lane clock
+paths costs more than the skew itself, about 50 ps of setup at SS on a path between the levels, which the slack
+figures already include. The sign-off's own clock skew (34.6 ps at SS in release 1.0) is taken over the top's
+registers alone, with the lanes as their models.
 
 ``core_rst_n`` is synchronous to ``core_clk`` and active low. The cluster has no reset synchronizer, so the chip must
 assert and release it from a register on ``core_clk``, within the reset input budget of 500 ps, and hold it low for
@@ -264,7 +329,7 @@ requests meet.
 Timing reports
 --------------
 
-``make reports`` times each level in both modes at SS and FF, one session each, on the routed DEF with the
+``make reports`` times each level in both modes at SS, TT and FF, one session each, on the routed DEF with the
 extraction that has the cuts' resistance, the top with the lanes as their views of the same corner. Each report in
 ``build/reports/`` holds the worst paths of each path group, the slew, capacitance and fanout violators and the worst
 five of each, and the clock latency at the registers with the skew, a lane's own tree included. The first lines
