@@ -16,9 +16,21 @@ Load
 
 Power comes from the testbench's sustained run (``+test=workload``) on the top netlist and eight copies of the lane
 netlist, in the simulator with the kit's cell models. Each run must end in ``BENCH PASS``. The nets of the top and of
-``u_lane0`` are recorded and read onto the cell pins they reach, and each instance's power is computed at TT with the
-level's extracted parasitics and its clocks propagated through the tree. Lane 0's power stands for every lane,
-because the workload issues on all eight lanes alike.
+all eight lanes are recorded and read onto the cell pins they reach, and each instance's power is computed at TT with
+the level's extracted parasitics and its clocks propagated through the tree. Each lane is loaded with the power of its
+own activity, since each lane issues its own operands.
+
+The dump names a bus (``rf_rdata``) as one variable. Every bit of a bus that reaches a cell pin is written out again
+as a variable of its own, so the cells on the ports' nets are recorded like all others. A pin that the dump still
+does not name is loaded at the clock's rate, two transitions a period with a duty of 0.5. No net of the run can toggle
+faster, because registers change only at the rising edge of ``core_clk``, the testbench drives only at the falling
+edge and the netlists are simulated without delays. The check fails when a recorded pin toggles faster than this.
+Only outputs left open stay unrecorded (sum or carry outputs of full adders), and the pins of the top's clock tree
+take their activity from the clock.
+
+The lane's power session reads the eight lanes one after the other. A scope that the dump lacks would leave the
+previous lane's activity in place, so the activity of every pin is cleared before each lane is read, and a lane with
+less than 90% of its pins recorded fails the check.
 
 Registers that the workload never writes keep their start state for the whole run. Started unknown, they hide the
 toggling of every gate behind them, so the simulator draws a start value for each register. The workload runs three
@@ -29,7 +41,8 @@ outputs clock-to-output arcs without a register behind them, and with that view 
 activity to any pin that a lane output reaches, whatever the workload had recorded there.
 
 The load is compared, instance by instance, with the sign-off command's power run of the same layouts and workload.
-The check fails when an instance's workload power falls more than 1 uW below the sign-off's, or when the shortfalls of
+The lane's sign-off run takes its activity at lane 0, so lane 0's load is compared with it instance by instance and
+the other lanes are compared with it as totals. The check fails when an instance's workload power falls more than 1 uW below the sign-off's, or when the shortfalls of
 a level add up to more than 0.5% of its power. The remaining shortfalls come from the start state of registers that
 the workload never writes, which the sign-off's simulator draws differently, so that some gates stand still in one
 run and toggle in the other. At 1 uW an instance draws about 1.4 uA, which moves no node of the grid measurably.
@@ -81,7 +94,7 @@ names. Every cell's supply pins join the rail of their name.
 
 The flat layout is fed at the M9 points under each bump landing of the rail, written by the grid stage (270 per
 rail, 18 for each of the 15 bumps of a rail), each taken as a 1.6 um square, the width of a landing's bar. Every
-instance draws 1.25 times its load, and the OpenROAD grid analysis (``analyze_power_grid`` with ``-vsrc``) solves one
+instance draws 1.25 times its load, the cells of each lane at that lane's own power, and the OpenROAD grid analysis (``analyze_power_grid`` with ``-vsrc``) solves one
 rail at a time.
 
 Wire and via resistance is the platform's RC data, given there in kilohm per um of minimum width and kilohm per cut
@@ -96,10 +109,11 @@ grid analysed can be matched with the grid that timing was signed off on.
 Level shares
 ------------
 
-The shares are checked by two analyses. The top's analysis carries each lane as one load at its M6 pins, joined to
-them through 1 mOhm, and the lane's own analysis carries the cells of one lane fed at the M6 to M7 vias over the lane
-whose pins drop most in the top's analysis (231 per rail), in the lane's own coordinates. The top's part is the larger
-of its worst cell and its worst lane pins, and the lane's part is the worst cell inside that lane.
+The shares are checked by two analyses. The top's analysis carries each lane as one load of its own power at its M6
+pins, joined to them through 1 mOhm. The lane's own analysis carries the cells of the lane whose pins drop most on
+that rail, with that lane's power, fed at the M6 to M7 vias over it (231 per rail), in the lane's own coordinates. It
+runs once for each rail, because the two rails' worst lanes can differ. The top's part is the larger of its worst
+cell and its worst lane pins, and the lane's part is the worst cell inside that lane.
 
 Joined through one node, a lane's pins drop by about the mean over its feeds, and the lane's own analysis takes its
 feeds as ideal. The sum of the two parts is therefore no bound on the flat drop. A lane whose busiest cells lie
@@ -175,9 +189,11 @@ runs (``build/signoff/ieu-full`` and ``build/signoff/ieu_lane``, so the sign-off
 the level analyses, and writes the reports to ``build/checks/ir/power/compare.rpt`` and
 ``build/checks/ir/grid/ir.rpt``. It fails when a rail passes 3%, a level passes its share, or the load falls short
 of the sign-off's. The simulator's command with a drawn start state, ``NETLIST_SIMULATOR_RANDOM_START``, comes from
-``tools/tools.mk``. The check took 15 minutes here, of which the flat analysis took 8 minutes and 4.3 GB.
+``tools/tools.mk``. The check took 22 minutes here, of which the lane's power sessions took 8 minutes and the flat analysis 8 minutes.
 
-``make check-ir-bad`` passes only when the check fails twice. The load derated to 0.8, as the check's own load once
+``make check-ir-bad`` passes only when the check fails three times. The load derated to 0.8, as the check's own load once
 was, must fall short of the sign-off's power runs by more than 0.5% at each level (it falls short by 19.7% at the top
 and 19.4% in the lane). The flat analysis fed at one point a rail, at the die's lower left corner, must then drop past
-the limit (239 mV on VDD and 328 mV on VSS). It takes 8 minutes once the load is built.
+the limit. The third case is the first workload dump with the scope of ``u_lane5`` renamed: the lane's power session
+must stop at ``u_lane5`` with no pin recorded, rather than keep the activity of the lane read before it. The three
+take 13 minutes once the load is built.

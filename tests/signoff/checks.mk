@@ -151,23 +151,25 @@ $(CHECKS)/ir/activity/seed%/workload.vcd: $(CHECK_INPUTS)/lane.v $(CHECK_INPUTS)
 IR_LAYOUT = --openroad "$(IR_OPENROAD)" --lane-def $(CHECK_INPUTS)/lane.def --lane-lef $(CHECK_INPUTS)/lane.lef \
     --top-def $(CHECK_INPUTS)/top.def $(addprefix --cell-lef ,$(CHECK_CELL_LEF))
 
+IR_POWER_VIEWS = --lane-spef $(CHECK_INPUTS)/lane_tt.spef --lane-lib $(CHECK_INPUTS)/lane_tt.lib \
+    --lane-sdc constraints/ieu_lane_func.sdc --top-sdc constraints/ieu_func.sdc --top-spef "$(CHECK_TOP_SPEF)"
+
 $(CHECKS)/ir/power/top.tsv: $(IR_VCDS) $(CHECK_INPUTS)/lane.def $(CHECK_INPUTS)/top.def $(CHECK_SCRIPTS)/ir_power.tcl \
     $(CHECK_SCRIPTS)/ir_report.py
 	python3 $(CHECK_SCRIPTS)/ir_report.py power $(IR_LAYOUT) --work $(CHECKS)/ir/power $(addprefix --vcd ,$(IR_VCDS)) \
-	  --lane-spef $(CHECK_INPUTS)/lane_tt.spef --lane-lib $(CHECK_INPUTS)/lane_tt.lib \
-	  --lane-sdc constraints/ieu_lane_func.sdc --top-sdc constraints/ieu_func.sdc --top-spef "$(CHECK_TOP_SPEF)"
+	  $(IR_POWER_VIEWS)
 
 # the load against the sign-off's power run of the same layouts, then the drop
 check-ir: checks-inputs
 	@$(CHECKS_MAKE) CHECK_SNAPSHOT=keep $(CHECKS)/ir/power/top.tsv
 	@status=0; \
 	python3 $(CHECK_SCRIPTS)/ir_report.py compare --power $(CHECKS)/ir/power \
-	  --signoff-top $(IR_SIGNOFF_TOP) --signoff-lane $(IR_SIGNOFF_LANE) || status=1; \
+	  --signoff-top $(IR_SIGNOFF_TOP) --signoff-lane $(IR_SIGNOFF_LANE) --signoff-config signoff/ieu.toml || status=1; \
 	python3 $(CHECK_SCRIPTS)/ir_report.py grid $(IR_LAYOUT) --work $(CHECKS)/ir/grid --power $(CHECKS)/ir/power \
 	  --sources $(CHECK_INPUTS)/top.sources.toml || status=1; \
 	exit $$status
 
-# one source point a rail, and a load derated to 0.8 as the check's own load once was
+# one source point a rail, a load derated to 0.8 as the check's own load once was, and a dump without lane 5
 check-ir-bad: checks-inputs
 	@$(CHECKS_MAKE) CHECK_SNAPSHOT=keep $(CHECKS)/ir/power/top.tsv
 	@mkdir -p $(CHECKS)/bad
@@ -181,3 +183,10 @@ check-ir-bad: checks-inputs
 	  cat $(CHECKS)/bad/ir.log; \
 	  [ $$status -ne 0 ] && grep -q "^IR FAIL" $(CHECKS)/bad/ir.log && \
 	  grep -q "^FIGURE ir_drop_VDD_pct .* (limit" $(CHECKS)/bad/ir.log
+	@sed '1,/^\$$enddefinitions/ s/^\$$scope module u_lane5 \$$end$$/\$$scope module lane5_unrecorded \$$end/' \
+	  $(CHECKS)/ir/activity/seed1/workload.vcd > $(CHECKS)/bad/ir_lane5.vcd
+	@python3 $(CHECK_SCRIPTS)/ir_report.py power $(IR_LAYOUT) --levels lane --work $(CHECKS)/bad/ir_lane \
+	  --vcd $(CHECKS)/bad/ir_lane5.vcd $(IR_POWER_VIEWS) > $(CHECKS)/bad/ir_lane.log 2>&1; status=$$?; \
+	  rm -f $(CHECKS)/bad/ir_lane5.vcd; cat $(CHECKS)/bad/ir_lane.log; \
+	  [ $$status -ne 0 ] && grep -q "only 0.0% of the pins have activity from activity_tb/bench/dut/u_lane5" \
+	  $(CHECKS)/bad/ir_lane.log

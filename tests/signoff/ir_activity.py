@@ -9,10 +9,13 @@ from netlist import module_text, simulate
 
 STATEMENT = re.compile(r"^\s*(\w+)\s+(\\\S+|\w[\w$\[\].]*)\s*\((.*?)\);", re.M | re.S)
 CONNECTION = re.compile(r"\.(\w+)\(\s*([^(){},]*?)\s*\)")
-VARIABLE = re.compile(r"^\$var\s+\S+\s+(\d+)\s+(\S+)\s+(\S+)(?:\s+\[[^\]]*\])?\s+\$end")
+VARIABLE = re.compile(r"^\$var\s+\S+\s+(\d+)\s+(\S+)\s+(\S+)(?:\s+\[(\d+)(?::(\d+))?\])?\s+\$end")
+BIT = re.compile(r"^(.+)\[(\d+)\]$")
+VECTOR_CHANGE = re.compile(rb"^b(\S+) (\S+)\n", re.M)
+LANE = re.compile(r"^\s*ieu_lane\s+(\S+)\s*\(", re.M)
 
 
-# cell pins on each scalar net; bits of a bus are ports, which the dump already names
+# cell pins on each net, the bits of a bus included
 def pins_by_net(path, module):
     nets = collections.defaultdict(list)
     for master, name, body in STATEMENT.findall(module_text(path, module)):
@@ -20,16 +23,17 @@ def pins_by_net(path, module):
             continue
         instance = name[1:] if name.startswith("\\") else name
         for pin, net in CONNECTION.findall(body):
-            if net and "[" not in net and "'" not in net:
+            if net and "'" not in net:
                 nets[net].append((instance, pin))
     if not nets:
         sys.exit(f"activity: no cell pins in {path}")
     return nets
 
 
-def read_scope_variables(header, path):
+# variables by scope path, each with its identifier, width, bit range and declaration
+def read_variables(header):
     stack = []
-    found = {}
+    scopes = collections.defaultdict(dict)
     for line in header:
         words = line.split()
         if not words:
@@ -38,30 +42,102 @@ def read_scope_variables(header, path):
             stack.append(words[2])
         elif words[0] == "$upscope":
             stack.pop()
-        elif words[0] == "$var" and stack == path:
+        elif words[0] == "$var":
             match = VARIABLE.match(line.strip())
             if match:
-                found[match.group(3)] = (match.group(2), line.strip())
-    return found
+                width, identifier, name, msb, lsb = match.groups()
+                msb = int(msb) if msb else 0
+                lsb = int(lsb) if lsb else msb
+                scopes[tuple(stack)][name] = (identifier, int(width), msb, lsb, line.strip())
+    return scopes
 
 
-def pin_header(variables, nets):
+# scalar identifiers for the bits of recorded buses that reach cell pins
+class Bits:
+    def __init__(self, header):
+        self.used = {words[3] for words in (line.split() for line in header) if words[:1] == ["$var"]}
+        self.count = 0
+        self.by_vector = collections.defaultdict(dict)
+        self.shape = {}
+
+    def identifier(self, vector, width, msb, lsb, bit):
+        if bit in self.by_vector[vector]:
+            return self.by_vector[vector][bit]
+        if not min(msb, lsb) <= bit <= max(msb, lsb):
+            sys.exit(f"activity: bit {bit} is outside the range of the bus recorded as {vector}")
+        while True:
+            number = self.count
+            self.count += 1
+            code = ""
+            while True:
+                code = chr(33 + number % 94) + code
+                number //= 94
+                if not number:
+                    break
+            if code not in self.used:
+                break
+        self.used.add(code)
+        self.shape[vector] = (width, msb, lsb)
+        self.by_vector[vector][bit] = code
+        return code
+
+
+def pin_header(variables, nets, bits):
     lines = []
     by_instance = collections.defaultdict(list)
     covered = 0
     for net, pins in nets.items():
-        if net not in variables:
-            continue
+        if net in variables and variables[net][1] == 1:
+            identifier = variables[net][0]
+        else:
+            match = BIT.match(net)
+            if not match or match.group(1) not in variables:
+                continue
+            vector, width, msb, lsb, _ = variables[match.group(1)]
+            if width == 1:
+                identifier = vector
+            else:
+                identifier = bits.identifier(vector, width, msb, lsb, int(match.group(2)))
         covered += 1
-        identifier = variables[net][0]
         for instance, pin in pins:
             by_instance[instance].append((pin, identifier))
-    lines += [declaration for _, declaration in variables.values()]
+    lines += [declaration for *_, declaration in variables.values()]
     for instance, pins in by_instance.items():
         lines.append(f"$scope module {instance} $end")
         lines += [f"$var wire 1 {identifier} {pin} $end" for pin, identifier in pins]
         lines.append("$upscope $end")
     return lines, covered
+
+
+# Each change of a bus that reaches cell pins is followed by the changes of those bits, under their own identifiers.
+def copy_body(dump, out, bits):
+    vectors = {vector.encode(): {bit: code.encode() for bit, code in codes.items()}
+               for vector, codes in bits.by_vector.items()}
+    shapes = {vector.encode(): shape for vector, shape in bits.shape.items()}
+    last = {}
+    while chunk := dump.read(1 << 24):
+        chunk += dump.readline()
+        pieces = []
+        position = 0
+        for match in VECTOR_CHANGE.finditer(chunk):
+            vector = match.group(2)
+            if vector not in vectors:
+                continue
+            width, msb, lsb = shapes[vector]
+            value = match.group(1).lower()
+            if len(value) < width:
+                value = (value[:1] if value[:1] in (b"x", b"z") else b"0") * (width - len(value)) + value
+            previous = last.get(vector)
+            added = []
+            for bit, code in vectors[vector].items():
+                place = msb - bit if msb >= lsb else bit - msb
+                if previous is None or previous[place] != value[place]:
+                    added.append(value[place:place + 1] + code + b"\n")
+            last[vector] = value
+            pieces += [chunk[position:match.end()], *added]
+            position = match.end()
+        pieces.append(chunk[position:])
+        out.write(b"".join(pieces))
 
 
 def main():
@@ -71,7 +147,6 @@ def main():
     parser.add_argument("--bench", required=True)
     parser.add_argument("--package", required=True, help="the package that the testbench imports")
     parser.add_argument("--test", default="workload")
-    parser.add_argument("--lane", default="u_lane0", help="the lane whose activity is recorded")
     parser.add_argument("--models", required=True)
     parser.add_argument("--simulator", required=True, help="command with {top}, {files} and {seed}")
     parser.add_argument("--seed", type=int, required=True, help="draws the registers' start state")
@@ -85,14 +160,17 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
     nets_vcd = work / f"{arguments.test}.nets.vcd"
     pins_vcd = work / f"{arguments.test}.vcd"
+    lanes = LANE.findall(module_text(arguments.top_netlist, "ieu"))
+    if not lanes:
+        sys.exit(f"activity: no ieu_lane in {arguments.top_netlist}")
 
-    # the sustained run on the netlists, recording the nets of the top and of one lane
+    # the sustained run on the netlists, recording the nets of the top and of every lane
     wrapper = work / "activity_tb.sv"
     wrapper.write_text("\n".join([
         "module activity_tb;", "", "  ieu_tb bench ();", "", "  initial begin",
         f"    $dumpfile(\"{nets_vcd}\");",
         "    $dumpvars(1, activity_tb.bench.dut);",
-        f"    $dumpvars(1, activity_tb.bench.dut.{arguments.lane});",
+        *[f"    $dumpvars(1, activity_tb.bench.dut.{lane});" for lane in lanes],
         "  end", "", "endmodule", ""]))
     files = [arguments.models, arguments.package, arguments.lane_netlist, arguments.top_netlist, arguments.bench,
              wrapper]
@@ -110,37 +188,50 @@ def main():
 
     # power tools read activity onto pins, so each net is declared again on the pins it reaches
     header = []
-    with open(nets_vcd) as dump:
+    with open(nets_vcd, "rb") as dump:
         while line := dump.readline():
-            header.append(line)
-            if line.startswith("$enddefinitions"):
+            header.append(line.decode())
+            if line.startswith(b"$enddefinitions"):
                 break
         body_start = dump.tell()
-    top_path = ["activity_tb", "bench", "dut"]
-    top_variables = read_scope_variables(header, top_path)
-    lane_variables = read_scope_variables(header, top_path + [arguments.lane])
-    if not top_variables or not lane_variables:
-        sys.exit(f"activity: {nets_vcd} lacks the scopes of the top or of {arguments.lane}")
-    top_lines, top_covered = pin_header(top_variables, pins_by_net(arguments.top_netlist, "ieu"))
-    lane_lines, lane_covered = pin_header(lane_variables, pins_by_net(arguments.lane_netlist, "ieu_lane"))
+    scopes = read_variables(header)
+    bits = Bits(header)
+    top_path = ("activity_tb", "bench", "dut")
+    if not scopes.get(top_path):
+        sys.exit(f"activity: {nets_vcd} lacks the scope of the top")
+    top_lines, top_covered = pin_header(scopes[top_path], pins_by_net(arguments.top_netlist, "ieu"), bits)
+    lane_pins = pins_by_net(arguments.lane_netlist, "ieu_lane")
+    lane_lines = {}
+    lane_covered = {}
+    for lane in lanes:
+        if not scopes.get(top_path + (lane,)):
+            sys.exit(f"activity: {nets_vcd} lacks the scope of {lane}")
+        lane_lines[lane], lane_covered[lane] = pin_header(scopes[top_path + (lane,)], lane_pins, bits)
+    if len(set(lane_covered.values())) != 1:
+        sys.exit(f"activity: the lanes have different numbers of recorded nets ({lane_covered})")
 
-    with open(pins_vcd, "w") as out:
+    with open(pins_vcd, "wb") as out:
+        text = []
         for line in header:
             if line.startswith("$scope"):
                 break
-            out.write(line)
-        out.write("$scope module activity_tb $end\n$scope module bench $end\n$scope module dut $end\n")
-        out.write("\n".join(top_lines) + "\n")
-        out.write(f"$scope module {arguments.lane} $end\n")
-        out.write("\n".join(lane_lines) + "\n")
-        out.write("$upscope $end\n" * 4)
-        out.write("$enddefinitions $end\n")
-        with open(nets_vcd) as dump:
+            text.append(line)
+        text.append("$scope module activity_tb $end\n$scope module bench $end\n$scope module dut $end\n")
+        text.append("\n".join(top_lines) + "\n")
+        for lane in lanes:
+            text.append(f"$scope module {lane} $end\n")
+            text.append("\n".join(lane_lines[lane]) + "\n")
+            text.append("$upscope $end\n")
+        text.append("$upscope $end\n" * 3)
+        text.append("$enddefinitions $end\n")
+        out.write("".join(text).encode())
+        with open(nets_vcd, "rb") as dump:
             dump.seek(body_start)
-            while chunk := dump.read(1 << 24):
-                out.write(chunk)
+            copy_body(dump, out, bits)
     nets_vcd.unlink()
-    print(f"activity: {top_covered} nets of the top and {lane_covered} of {arguments.lane} on their pins, {pins_vcd}")
+    print(f"activity: {top_covered} nets of the top and {lane_covered[lanes[0]]} of each of {len(lanes)} lanes "
+          f"({', '.join(lanes)}) on their pins, {sum(map(len, bits.by_vector.values()))} of them bits of a bus, "
+          f"{pins_vcd}")
 
 
 if __name__ == "__main__":

@@ -56,10 +56,13 @@ while {[gets $file line] >= 0} {
 close $file
 set lanes {}
 if {[info exists ::env(IR_LANE_WATTS)]} {
+    set lane_watts $::env(IR_LANE_WATTS)
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne "ieu_lane"} continue
-        psm::set_inst_power $inst $scene [expr {$scale * $::env(IR_LANE_WATTS)}]
-        set total [expr {$total + $scale * $::env(IR_LANE_WATTS)}]
+        set name [$inst getName]
+        if {![dict exists $lane_watts $name]} { error "ir: no load for $name" }
+        psm::set_inst_power $inst $scene [expr {$scale * [dict get $lane_watts $name]}]
+        set total [expr {$total + $scale * [dict get $lane_watts $name]}]
         lappend lanes $inst
     }
     if {[llength $lanes] != 8} { error "ir: [llength $lanes] lanes in $::env(IR_DEF)" }
@@ -67,7 +70,11 @@ if {[info exists ::env(IR_LANE_WATTS)]} {
 puts [format "ir: %d cells and %d lanes draw %.3f mW at %.2f times the workload" $count [llength $lanes] \
     [expr {1e3 * $total}] $scale]
 
-foreach net {VDD VSS} {
+set nets {VDD VSS}
+if {[info exists ::env(IR_NETS)]} {
+    set nets $::env(IR_NETS)
+}
+foreach net $nets {
     analyze_power_grid -net $net -vsrc $::env(IR_VSRC_$net) -voltage_file $out.$net.csv
 }
 

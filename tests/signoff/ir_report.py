@@ -72,36 +72,48 @@ def pins_liberty(source, out):
     pathlib.Path(out).write_text("".join(kept))
 
 
+def lanes_of(top_def):
+    lanes = sorted(re.findall(r"^\s*- (\S+) ieu_lane ", pathlib.Path(top_def).read_text(), re.M))
+    if len(lanes) != LANES:
+        sys.exit(f"ir: {len(lanes)} lanes in {top_def}")
+    return lanes
+
+
 # The workload runs from several start states of the registers, and each instance is loaded with the most that
-# it draws in any of them.
+# it draws in any of them. Every lane is loaded from its own recorded scope.
 def power(arguments):
     require(arguments.lane_def, arguments.top_def, arguments.lane_spef, arguments.lane_lef, arguments.lane_lib,
             arguments.top_spef, *arguments.vcd)
     work = pathlib.Path(arguments.work)
     work.mkdir(parents=True, exist_ok=True)
     pins_liberty(arguments.lane_lib, work / "lane_pins.lib")
+    lanes = lanes_of(arguments.top_def)
     levels = {
-        "lane": {"IR_DEF": arguments.lane_def, "IR_SDC": arguments.lane_sdc, "IR_SPEF": arguments.lane_spef,
-                 "IR_SCOPE": f"{arguments.scope}/{arguments.lane}"},
-        "top": {"IR_DEF": arguments.top_def, "IR_SDC": arguments.top_sdc, "IR_SPEF": arguments.top_spef or "",
-                "IR_LANE_LEF": arguments.lane_lef, "IR_LANE_PINS_LIB": str(work / "lane_pins.lib"),
-                "IR_SCOPE": arguments.scope}}
-    for level, settings in levels.items():
+        "lane": ({"IR_DEF": arguments.lane_def, "IR_SDC": arguments.lane_sdc, "IR_SPEF": arguments.lane_spef},
+                 {f"lane.{lane}": f"{arguments.scope}/{lane}" for lane in lanes}),
+        "top": ({"IR_DEF": arguments.top_def, "IR_SDC": arguments.top_sdc, "IR_SPEF": arguments.top_spef or "",
+                 "IR_LANE_LEF": arguments.lane_lef, "IR_LANE_PINS_LIB": str(work / "lane_pins.lib")},
+                {"top": arguments.scope})}
+    for level in arguments.levels:
+        settings, scopes = levels[level]
         started = []
         for run, vcd in enumerate(arguments.vcd, 1):
+            runs = " ".join(f"{scope} {work / f'{name}.run{run}.tsv'}" for name, scope in scopes.items())
             started.append(start_session(arguments.openroad, "ir_power.tcl", {
-                **settings, "IR_VCD": vcd, "IR_MIN_ANNOTATED": str(arguments.min_annotated),
-                "IR_POWER_OUT": str(work / f"{level}.run{run}.tsv")}, work / f"{level}.run{run}.log"))
-        largest = {}
+                **settings, "IR_VCD": vcd, "IR_RUNS": runs, "IR_MIN_ANNOTATED": str(arguments.min_annotated)},
+                work / f"{level}.run{run}.log"))
+        largest = {name: {} for name in scopes}
         for run, session in enumerate(started, 1):
             text = finish_session(session, "ir_power.tcl")
             print("\n".join(f"run {run} {line}" for line in text.splitlines()
-                            if line.startswith(("power:", "activity annotated"))))
-            for name, watts in read_power(work / f"{level}.run{run}.tsv").items():
-                largest[name] = max(watts, largest.get(name, 0.0))
-        (work / f"{level}.tsv").write_text("".join(f"{name}\t{watts!r}\n" for name, watts in largest.items()))
-        print(f"power: {1e3 * sum(largest.values()):.3f} mW in the {level}'s cells, each at its most of "
-              f"{len(arguments.vcd)} runs")
+                            if line.startswith(("power:", "activity:"))))
+            for name in scopes:
+                for instance, watts in read_power(work / f"{name}.run{run}.tsv").items():
+                    largest[name][instance] = max(watts, largest[name].get(instance, 0.0))
+        for name, cells in largest.items():
+            (work / f"{name}.tsv").write_text("".join(f"{instance}\t{watts!r}\n" for instance, watts in cells.items()))
+            print(f"power: {1e3 * sum(cells.values()):.3f} mW in the cells of {name.removeprefix('lane.')}, "
+                  f"each at its most of {len(arguments.vcd)} runs")
 
 
 def read_power(path):
@@ -121,10 +133,12 @@ def read_power(path):
 def compare(arguments):
     failed = False
     lines = []
+    totals = {}
     for level, signoff_path in (("top", arguments.signoff_top), ("lane", arguments.signoff_lane)):
         require(signoff_path)
+        source = "top" if level == "top" else f"lane.{arguments.lane}"
         check = {name.replace("\\", ""): arguments.derate * watts for name, watts in
-                 read_power(pathlib.Path(arguments.power) / f"{level}.tsv").items()}
+                 read_power(pathlib.Path(arguments.power) / f"{source}.tsv").items()}
         signoff = {}
         with open(signoff_path) as file:
             for row in csv.DictReader(file, delimiter="\t"):
@@ -146,7 +160,9 @@ def compare(arguments):
                     beyond.append((reference - ours, name, ours, reference))
         total = sum(check.values())
         reference_total = sum(signoff.values())
-        lines.append(f"{level}: workload power {1e3 * total:.3f} mW here, {1e3 * reference_total:.3f} mW in the "
+        totals[level] = reference_total
+        where = "" if level == "top" else f" in {arguments.lane}"
+        lines.append(f"{level}: workload power {1e3 * total:.3f} mW here{where}, {1e3 * reference_total:.3f} mW in the "
                      f"sign-off's run; {below} of {len(signoff)} instances below it by {1e6 * short:.1f} uW in all "
                      f"({100 * short / reference_total:.3f}%), {len(beyond)} by more than "
                      f"{1e6 * arguments.tolerance_w:g} uW, {under_load} whose load at {arguments.scale:g} times "
@@ -161,6 +177,28 @@ def compare(arguments):
             lines.append(f"{level}: the shortfall passes {arguments.tolerance_total_pct:g}% of the level's power")
             failed = True
         failed |= bool(beyond)
+
+    # The sign-off's lane run takes its activity at one lane, so the other lanes compare with it as totals only.
+    lane_files = sorted(path for path in pathlib.Path(arguments.power).iterdir()
+                        if re.fullmatch(r"lane\.u_lane\d+\.tsv", path.name))
+    if len(lane_files) != LANES:
+        sys.exit(f"ir: {len(lane_files)} lanes have a load in {arguments.power}, not {LANES}")
+    lanes = {path.name.split(".")[1]: arguments.derate * sum(read_power(path).values()) for path in lane_files}
+    top_total = arguments.derate * sum(read_power(pathlib.Path(arguments.power) / "top.tsv").values())
+    lines.append("lanes: " + ", ".join(f"{lane} {1e3 * watts:.3f} mW ({100 * (watts / totals['lane'] - 1):+.1f}%)"
+                                       for lane, watts in sorted(lanes.items()))
+                 + " against the sign-off's lane run")
+    lines.append(f"cluster: {1e3 * (top_total + sum(lanes.values())):.3f} mW here, "
+                 f"{1e3 * (totals['top'] + LANES * totals['lane']):.3f} mW as the sign-off's top cells and "
+                 f"{LANES} times its lane run")
+    if arguments.signoff_config:
+        with open(arguments.signoff_config, "rb") as file:
+            stated = tomllib.load(file).get("power", {}).get("macro_mw", {}).get("ieu_lane")
+        if stated is None:
+            sys.exit(f"ir: {arguments.signoff_config} states no power for ieu_lane")
+        busiest = max(lanes, key=lanes.get)
+        lines.append(f"lanes: the busiest, {busiest}, draws {1e3 * lanes[busiest]:.3f} mW, the top's sign-off "
+                     f"counts {stated:g} mW for each lane")
     lines.append("IR POWER FAIL" if failed else "IR POWER PASS")
     (pathlib.Path(arguments.power) / f"compare{'' if arguments.derate == 1.0 else '.derated'}.rpt").write_text(
         "\n".join(lines) + "\n")
@@ -305,11 +343,12 @@ def drop_map(path, die, drops, places, points, worst, scale_volts):
     write_png(path, width, height, pixels)
 
 
-def two_levels(arguments, work, volts, top_cells, lane_cells, lane_watts):
+def two_levels(arguments, work, volts, top_cells, lane_loads):
     settings = {"IR_SCALE": str(arguments.scale), "IR_VOLTS": str(arguments.volts)}
+    lane_watts = " ".join(f"{lane} {sum(cells.values())!r}" for lane, cells in lane_loads.items())
     text = run_session(arguments.openroad, "ir_grid.tcl", {
         **settings, "IR_OUT": str(work / "top"), "IR_DEF": arguments.top_def, "IR_LANE_LEF": arguments.lane_lef,
-        "IR_POWER": str(pathlib.Path(arguments.power) / "top.tsv"), "IR_LANE_WATTS": repr(lane_watts),
+        "IR_POWER": str(pathlib.Path(arguments.power) / "top.tsv"), "IR_LANE_WATTS": lane_watts,
         **{f"IR_VSRC_{rail}": str(work / f"{rail}.vsrc") for rail in RAILS}}, work / "top.log")
     print(next(line for line in text.splitlines() if line.startswith("ir:")))
     feeds = [line.split() for line in (work / "top.feeds.txt").read_text().splitlines()]
@@ -331,14 +370,15 @@ def two_levels(arguments, work, volts, top_cells, lane_cells, lane_watts):
         results[rail] = {"lane": worst_lane, "lane_pins": lanes[worst_lane], "feeds": len(points),
                          "cell": worst_cell, "cell_drop": cells[worst_cell], "lanes": lanes}
 
-    # the lane whose pins drop most, fed at that lane's own via points
-    run_session(arguments.openroad, "ir_grid.tcl", {
-        **settings, "IR_OUT": str(work / "lane"), "IR_DEF": arguments.lane_def,
-        "IR_POWER": str(pathlib.Path(arguments.power) / "lane.tsv"),
-        **{f"IR_VSRC_{rail}": str(work / f"lane.{rail}.vsrc") for rail in RAILS}}, work / "lane.log")
+    # on each rail the lane whose pins drop most, with its own load, fed at its own via points
     for rail in RAILS:
+        lane = results[rail]["lane"]
+        run_session(arguments.openroad, "ir_grid.tcl", {
+            **settings, "IR_OUT": str(work / "lane"), "IR_DEF": arguments.lane_def, "IR_NETS": rail,
+            "IR_POWER": str(pathlib.Path(arguments.power) / f"lane.{lane}.tsv"),
+            f"IR_VSRC_{rail}": str(work / f"lane.{rail}.vsrc")}, work / f"lane.{rail}.log")
         drops, _ = read_voltages(work / f"lane.{rail}.csv", volts[rail])
-        drops = {name: drop for name, drop in drops.items() if name in lane_cells}
+        drops = {name: drop for name, drop in drops.items() if name in lane_loads[lane]}
         inner = max(drops, key=drops.get)
         results[rail].update(inner=inner, inner_drop=drops[inner])
 
@@ -366,7 +406,7 @@ def two_levels(arguments, work, volts, top_cells, lane_cells, lane_watts):
     return lines, failed
 
 
-def flat(arguments, work, volts, points, top_cells, lane_cells):
+def flat(arguments, work, volts, points, top_cells, lane_loads):
     # one flat layout: the top's cells and grid with the cells and grid of every lane placed in it
     flat_def = work / "flat.def"
     result = subprocess.run([sys.executable, str(HERE / "ir_flatten.py"), "--top-def", arguments.top_def,
@@ -378,22 +418,19 @@ def flat(arguments, work, volts, points, top_cells, lane_cells):
         sys.exit(f"ir: flattening failed: {result.stderr.strip()}")
     digests = [line.replace("flatten: ", "") for line in result.stdout.splitlines() if "sha256" in line]
 
-    # lane 0's workload power stands for every lane, because the workload issues on all eight alike
-    lanes = sorted(re.findall(r"^\s*- (\S+) ieu_lane ", pathlib.Path(arguments.top_def).read_text(), re.M))
-    if len(lanes) != LANES:
-        sys.exit(f"ir: {len(lanes)} lanes in {arguments.top_def}")
+    # every lane with its own workload power
     with open(work / "flat.tsv", "w") as out:
         out.writelines(f"{name}\t{watts!r}\n" for name, watts in top_cells.items())
-        for lane in lanes:
-            out.writelines(f"{lane}/{name}\t{watts!r}\n" for name, watts in lane_cells.items())
+        for lane, cells in lane_loads.items():
+            out.writelines(f"{lane}/{name}\t{watts!r}\n" for name, watts in cells.items())
     text = run_session(arguments.openroad, "ir_grid.tcl", {
         "IR_SCALE": str(arguments.scale), "IR_VOLTS": str(arguments.volts), "IR_OUT": str(work / "flat"),
         "IR_DEF": str(flat_def), "IR_POWER": str(work / "flat.tsv"),
         **{f"IR_VSRC_{rail}": str(work / f"{rail}.vsrc") for rail in RAILS}}, work / "flat.log")
     print(next(line for line in text.splitlines() if line.startswith("ir:")))
 
-    powered = set(top_cells) | {f"{lane}/{name}" for lane in lanes for name in lane_cells}
-    load = arguments.scale * (sum(top_cells.values()) + len(lanes) * sum(lane_cells.values()))
+    powered = set(top_cells) | {f"{lane}/{name}" for lane, cells in lane_loads.items() for name in cells}
+    load = arguments.scale * (sum(top_cells.values()) + sum(sum(cells.values()) for cells in lane_loads.values()))
     die = die_area(arguments.top_def)
     limit = arguments.limit_pct / 100.0 * arguments.volts
     lines = digests
@@ -424,24 +461,30 @@ def grid(arguments):
     require(arguments.sources, arguments.top_def, arguments.lane_def, arguments.lane_lef)
     work = pathlib.Path(arguments.work)
     work.mkdir(parents=True, exist_ok=True)
-    lane_cells = read_power(pathlib.Path(arguments.power) / "lane.tsv")
     top_cells = read_power(pathlib.Path(arguments.power) / "top.tsv")
-    lane_watts = sum(lane_cells.values())
+    lane_loads = {}
+    for lane in lanes_of(arguments.top_def):
+        path = pathlib.Path(arguments.power) / f"lane.{lane}.tsv"
+        if not path.is_file():
+            sys.exit(f"ir: {lane} has no load of its own ({path})")
+        lane_loads[lane] = read_power(path)
     top_watts = sum(top_cells.values())
+    lane_watts = {lane: sum(cells.values()) for lane, cells in lane_loads.items()}
     volts = {"VDD": arguments.volts, "VSS": 0.0}
     points = write_sources(arguments.sources, work, arguments.source_size, volts)
 
     lines = [f"static IR drop at {arguments.scale:.2f} times the workload power, {arguments.volts} V, "
              f"fed at {arguments.sources}",
-             f"workload power: top cells {1e3 * top_watts:.2f} mW, lane {1e3 * lane_watts:.2f} mW (eight copies), "
-             f"cluster {1e3 * (top_watts + LANES * lane_watts):.2f} mW"]
+             f"workload power: top cells {1e3 * top_watts:.2f} mW, lanes 0 to 7 "
+             + ", ".join(f"{1e3 * watts:.2f}" for _, watts in sorted(lane_watts.items()))
+             + f" mW, cluster {1e3 * (top_watts + sum(lane_watts.values())):.2f} mW"]
     failed = False
     if arguments.method in ("flat", "both"):
-        found, over = flat(arguments, work, volts, points, top_cells, lane_cells)
+        found, over = flat(arguments, work, volts, points, top_cells, lane_loads)
         lines += ["the cluster flat:"] + found
         failed |= over
     if arguments.method in ("levels", "both"):
-        found, over = two_levels(arguments, work, volts, top_cells, lane_cells, lane_watts)
+        found, over = two_levels(arguments, work, volts, top_cells, lane_loads)
         lines += ["each level against its share:"] + found
         failed |= over
     lines.append("IR FAIL" if failed else "IR PASS")
@@ -466,7 +509,9 @@ def main():
     parser.add_argument("--top-spef")
     parser.add_argument("--vcd", action="append", default=[])
     parser.add_argument("--scope", default="activity_tb/bench/dut")
-    parser.add_argument("--lane", default="u_lane0")
+    parser.add_argument("--lane", default="u_lane0", help="the lane whose activity the sign-off's lane run takes")
+    parser.add_argument("--levels", nargs="+", choices=("lane", "top"), default=["lane", "top"])
+    parser.add_argument("--signoff-config", help="the top's sign-off configuration, for the power it states a lane")
     parser.add_argument("--min-annotated", type=float, default=90.0)
     parser.add_argument("--power", help="folder of the power stage")
     parser.add_argument("--signoff-top", help="instances.tsv of the top's sign-off power run")
