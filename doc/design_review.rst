@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements
 and the plan. They worked concrete cases through it, recomputed its budgets and reported only faults that they could
 show with a failing case. Findings R1 to R9 come from that review, S1 to S3 from a second reading of the plan, C1 to
-C7 from a reading of the signed-off builds of run 024, their flows and records, and H1 to H4 from timing the hand-off
-views of release 1.0 as chip integration would.
+C7 from a reading of the signed-off builds of run 024, their flows and records, and H1 to H4 from a reading of
+release 1.0's hand-off views, clock figures and IR analysis as chip integration would use them.
 Every fix is now part of the plan and of :doc:`interface` or :doc:`floorplan`.
 
 Each finding is covered by a run of the testbench (named by its run name), by the floorplan check, or by a placement
@@ -219,5 +219,15 @@ in the README, or is still planned.
        split into top, lanes and path classes. The README and integration notes give these figures and name the
        sign-off's figure as one level's.
      - ``cluster-clock``, ``cluster-clock-bad``, runs 029 and 031
+     - passes
+   * - H4
+     - The flat IR analysis loaded every lane with lane 0's per-instance power, and 5.4% of the top's pins took a
+       propagated activity rather than a recorded one, so a busier lane or an unrecorded net could load the grid
+       more than the analysis did.
+     - medium
+     - All eight lanes are recorded and each is loaded with its own power; bus bits are recorded one by one, and the
+       few pins left unrecorded are loaded at the clock's rate, which no net of the run can pass. A dump without a
+       lane must stop the check.
+     - ``check-ir``, ``check-ir-bad``, runs 030 and 031
      - passes
 
