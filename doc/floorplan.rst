@@ -458,8 +458,8 @@ the best. Each round ends by swapping the cells of paths under the setup target 
 Results
 -------
 
-The figures below come from the whole sign-off run of the routed top of run 026, with the lanes timed by their
-slow, typical and fast views and drawing the power of their own run. Timing, IR drop and power at the top level
+The figures below come from the whole sign-off run of the routed top in the release run 031, with the lanes timed
+by their moved slow, typical and fast views and drawing the power of their own run. Timing, IR drop and power at the top level
 rest on those views, so what happens inside a lane is left out of them. The cell density counts the top's cells
 over its own rows, the lanes' outlines taken out (``make check-top-routed``); the sign-off's utilization of 71.3%
 counts the lanes' outlines as cells.
@@ -472,21 +472,21 @@ counts the lanes' outlines as cells.
    * - die
      - 315.09 x 272.43 um
    * - top cells placed, cell area, cell density of the top's rows
-     - 43,455, 5,845 um2, 23.3% (25,755 um2 of rows)
+     - 43,459, 5,845 um2, 23.3% (25,755 um2 of rows)
    * - setup slack, ``func`` SS / TT / FF
-     - +21.6 / +156.8 / +209.9 ps
+     - +20.7 / +157.3 / +211.4 ps
    * - hold slack, ``func`` SS / TT / FF
-     - +12.7 / +13.2 / +10.2 ps
+     - +13.0 / +13.5 / +10.2 ps
    * - setup slack, ``shift`` SS
-     - +5,411 ps
+     - +5,410 ps
    * - clock latency, skew, port skew (SS), clock slew (TT)
-     - 404.8, 34.6, 19.0 ps, 27.8 ps
+     - 404.6, 34.4, 18.9 ps, 27.7 ps
    * - static drop VDD / VSS, with the lanes' current
-     - 1.17% (8.2 mV) / 1.10% (7.7 mV)
+     - 1.17% (8.2 mV) / 1.09% (7.7 mV)
    * - power, workload at TT, of it the lanes
      - 107.6 mW, 73.1 mW
    * - wire length, vias, router markers
-     - 1,077,885 um, 602,237, 0
+     - 1,078,241 um, 600,472, 0
    * - DRC, windows run
      - 0 beyond the rules that stock blocks break, 180 of 896
    * - scan chains of the top
@@ -494,5 +494,5 @@ counts the lanes' outlines as cells.
 
 The worst setup path runs from the dispatch port ``disp_rob`` to the wakeup output register, and the worst hold
 path along a scan chain between the two repeaters. The static drop is worst at the north edge under the dispatch
-copies, the part of the die furthest from a bump row. The registers on port paths lie within 19.0 ps of the mean
+copies, the part of the die furthest from a bump row. The registers on port paths lie within 18.9 ps of the mean
 arrival.

@@ -141,8 +141,8 @@ more than 1 ps. ``make views-compare-bad`` times the models as the writer left t
 and fails on 24 of the 24 groups. ``make compare-lane-views`` holds the lane's models to the same rule against the
 lane's netlist at the three corners, and ``make compare-lane-views-bad`` shows it failing on the written ones.
 
-The table holds the worst slack of each group in ps, flat timing against the model, on the build of commit abd584a
-(run 028).
+The table holds the worst slack of each group in ps, flat timing against the model, in the release run 031 (the
+same figures as run 028 on the build of commit abd584a).
 
 .. list-table::
    :header-rows: 1
@@ -231,13 +231,13 @@ Clock and reset
 ``core_clk`` enters at the centre of the south edge. The port budgets assume that the cluster's registers switch
 together with those of rename, the register file and the load-store unit, so the chip's tree must deliver
 ``core_clk`` to the cluster's pin early by the mean insertion delay in ``ieu_insertion.txt``, the mean arrival at
-the top's registers. On the build of run 028 it is 404.4 ps at SS, 304.0 ps at TT and 247.1 ps at FF. In the shift
+the top's registers. In the release run 031 it is 404.4 ps at SS, 304.0 ps at TT and 247.1 ps at FF. In the shift
 mode the scan shift clock arrives on the same pin (Clocking in :doc:`specification`).
 
 ``make cluster-clock`` times the assembled cluster flat, top and lanes with their own extractions, and gives the
 clock arrival at each of its 32,394 registers (2,834 in the top and 3,695 in each lane), clock-gated ones included,
 and the skew that the worst paths of each class see. An arrival is taken midway between its early and late edge
-under the 5% derates. The figures are those of run 029.
+under the 5% derates. The figures are those of the release run 031, equal to those of run 029.
 
 .. list-table:: Clock arrival at the cluster's registers (ps)
    :header-rows: 1
@@ -281,7 +281,7 @@ paths from a lane into the top the reverse. The largest skew on a worst path is 
 with 19 ps of slack left). Inside a lane and inside the top the skew averages within 10 ps either way, and the
 partner paths between lanes see 3 to 6 ps on large slack. The on-chip variation of the separate top and lane clock
 paths costs more than the skew itself, about 50 ps of setup at SS on a path between the levels, which the slack
-figures already include. The sign-off's own clock skew (34.6 ps at SS in release 1.0) is taken over the top's
+figures already include. The sign-off's own clock skew (34.4 ps at SS in release 1.1) is taken over the top's
 registers alone, with the lanes as their models.
 
 ``core_rst_n`` is synchronous to ``core_clk`` and active low. The cluster has no reset synchronizer, so the chip must
@@ -341,9 +341,10 @@ constraints set no fanout limit, so the fanout rows stay empty. The skew include
 Status
 ------
 
-Every view of both levels and every report below was built by the release run 027 from a clean checkout of
-commit 2228d3e, and the model agrees with the flat timing within its tolerance in both modes at SS and FF. The reports are not written at TT, and the
-static IR drop per rail is the report of ``make check-ir`` (:doc:`ir`).
+Every view of both levels and every report below was built by the release run 031 from a clean checkout of commit
+3a309db. The cluster's model reads no port group better than the flat timing, and the lane's models none better than
+the lane's netlist, in both modes at SS, TT and FF. The static IR drop per rail is the report of ``make check-ir``
+(:doc:`ir`).
 
 .. list-table::
    :header-rows: 1
@@ -358,31 +359,45 @@ static IR drop per rail is the report of ``make check-ir`` (:doc:`ir`).
    * - ``ieu``
      - ``func``
      - SS
-     - +19.5
-     - +13.0
+     - +20.6
+     - +13.2
      - 0, 0, 0
-     - 356.3 to 445.8
+     - 356.2 to 445.7
+   * - ``ieu``
+     - ``func``
+     - TT
+     - +135.0
+     - +13.5
+     - 0, 0, 0
+     - 264.7 to 341.3
    * - ``ieu``
      - ``func``
      - FF
-     - +183.7
+     - +185.3
      - +10.2
      - 0, 0, 0
-     - 213.0 to 282.8
+     - 212.9 to 282.1
    * - ``ieu``
      - ``shift``
      - SS
-     - +5,409.5
-     - +13.0
+     - +5,409.6
+     - +13.2
      - 0, 0, 0
-     - 356.3 to 445.8
+     - 356.2 to 445.7
+   * - ``ieu``
+     - ``shift``
+     - TT
+     - +5,546.2
+     - +13.5
+     - 0, 0, 0
+     - 264.7 to 341.3
    * - ``ieu``
      - ``shift``
      - FF
-     - +5,618.7
+     - +5,619.3
      - +10.2
      - 0, 0, 0
-     - 213.0 to 282.8
+     - 212.9 to 282.1
    * - ``ieu_lane``
      - ``func``
      - SS
@@ -390,6 +405,13 @@ static IR drop per rail is the report of ``make check-ir`` (:doc:`ir`).
      - +23.1
      - 0, 0, 0
      - 167.4 to 222.4
+   * - ``ieu_lane``
+     - ``func``
+     - TT
+     - +70.9
+     - +13.5
+     - 0, 0, 0
+     - 121.0 to 163.3
    * - ``ieu_lane``
      - ``func``
      - FF
@@ -406,10 +428,18 @@ static IR drop per rail is the report of ``make check-ir`` (:doc:`ir`).
      - 167.4 to 222.4
    * - ``ieu_lane``
      - ``shift``
+     - TT
+     - +5,402.0
+     - +13.5
+     - 0, 0, 0
+     - 121.0 to 163.3
+   * - ``ieu_lane``
+     - ``shift``
      - FF
      - +5,516.7
      - +6.5
      - 0, 0, 0
      - 93.9 to 129.4
 
-The cluster's latency includes each lane's own tree, taken from the lane's view.
+The cluster's latency here includes each lane's own tree, taken from the lane's view, and spans the earliest early
+edge to the latest late one. `Clock and reset`_ gives the flat figures of the whole cluster.

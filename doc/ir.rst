@@ -124,15 +124,49 @@ shares on the two analyses.
 Results
 -------
 
-The figures below come from the routed lane and the routed top of run 026, which the release run 027 rebuilt from
-a clean checkout to the same layouts. The sign-off's power runs are those of the same two layouts. The load table
-above was taken earlier on the layouts of run 024, where the check was developed.
+The figures below come from the release run 031, on the routed lane and the routed top that it rebuilt from a clean
+checkout of commit 3a309db. The sign-off's power runs are those of the same two layouts. The load table above was
+taken earlier on the layouts of run 024, where the check was developed.
 
-On these layouts the check loads the top's cells with 34.85 mW against the sign-off's 34.50 mW, and a lane with
-9.01 mW against 8.93 mW. Of 158,684 top instances 4,827 stay below the sign-off's power, by 16.6 uW in all
-(0.05%), and of 51,216 lane instances 1,859, by 7.2 uW (0.08%). None is more than 1 uW below.
+On these layouts the check loads the top's cells with 34.84 mW against the sign-off's 34.48 mW, and lane 0 with
+9.02 mW against 8.93 mW. Of 158,690 top instances 4,835 stay below the sign-off's power, by 16.6 uW in all (0.05%),
+and of 51,216 lane instances 1,790, by 7.2 uW (0.08%). None is more than 1 uW below.
 
-.. list-table:: Flat drop at 1.25 times the workload power (133.7 mW)
+.. list-table:: Workload power of each lane at TT, against the sign-off's lane run (8.93 mW)
+   :header-rows: 1
+
+   * - lane
+     - ``u_lane0``
+     - ``u_lane1``
+     - ``u_lane2``
+     - ``u_lane3``
+     - ``u_lane4``
+     - ``u_lane5``
+     - ``u_lane6``
+     - ``u_lane7``
+   * - power (mW)
+     - 9.021
+     - 9.071
+     - 9.057
+     - 9.103
+     - 9.119
+     - 9.124
+     - 9.106
+     - 9.096
+   * - difference
+     - +1.0%
+     - +1.6%
+     - +1.4%
+     - +1.9%
+     - +2.1%
+     - +2.1%
+     - +1.9%
+     - +1.8%
+
+The busiest lane stays 0.2% below the 9.14 mW that the top's sign-off counts for every lane. The cluster draws
+107.54 mW, 1.5% more than the sign-off's top cells and eight times its lane run (105.94 mW).
+
+.. list-table:: Flat drop at 1.25 times the workload power (134.4 mW)
    :header-rows: 1
 
    * - rail
@@ -141,15 +175,15 @@ On these layouts the check loads the top's cells with 34.85 mW against the sign-
      - bumps within 75 um
      - mean drop
    * - VDD
-     - 13.50 mV (1.93%)
+     - 13.48 mV (1.93%)
      - ``u_lane5/rebuffer2526``
      - 1, the nearest 65.8 um away
-     - 3.81 mV
+     - 3.83 mV
    * - VSS
-     - 10.52 mV (1.50%)
+     - 10.53 mV (1.50%)
      - ``u_lane0/rebuffer1248``
      - 2, the nearest 50.4 um away
-     - 3.29 mV
+     - 3.31 mV
 
 .. list-table:: Level shares at 1.25 times the workload power
    :header-rows: 1
@@ -163,23 +197,24 @@ On these layouts the check loads the top's cells with 34.85 mW against the sign-
      - sum of parts
    * - VDD
      - 10.26 mV
-     - 9.72 mV (``u_lane5``)
-     - 4.57 mV
+     - 9.83 mV (``u_lane5``)
+     - 4.55 mV
      - 1.47% of 2.25%
      - 0.65% of 0.75%
-     - 14.30 mV
+     - 14.38 mV
    * - VSS
-     - 9.64 mV
-     - 6.57 mV (``u_lane0``)
+     - 9.58 mV
+     - 6.58 mV (``u_lane0``)
      - 4.96 mV
-     - 1.38% of 2.25%
+     - 1.37% of 2.25%
      - 0.71% of 0.75%
-     - 11.53 mV
+     - 11.54 mV
 
 Both rails are within the specification's 3%, and each level within its share. The two-level sum lies above the flat
-figure by 0.80 mV on VDD and 1.01 mV on VSS on this layout. The worst VDD cell lies in the mirrored east lane, near
+figure by 0.90 mV on VDD and 1.01 mV on VSS on this layout. The worst VDD cell lies in the mirrored east lane, near
 the die's east edge, where the last bump column is VSS and the nearest VDD bump is 66 um away. The lane's VSS part
-leaves 0.04% of its share. Current density is not judged.
+leaves 0.04% of its share. The drop maps of this run are ``runs/031-ir-drop-VDD.png`` and
+``runs/031-ir-drop-VSS.png``. Current density is not judged.
 
 Running
 -------

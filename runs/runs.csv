@@ -30,3 +30,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 026-clock-balance-and-eco-routing,2026-12-20,ieu,ECO (1 round),19.1,,10.2,0,0,5845,,3e95e57
 027-release-1.0,2026-12-20,ieu_lane,signoff (release),37.4,0,6.5,0,0,3408,22494,2228d3e
 027-release-1.0,2026-12-20,ieu,signoff (release),21.6,0,10.2,0,0,5845,43455,2228d3e
+028-bounding-views,2026-12-21,ieu,ECO on the moved lane views (1 round),20.5,,10.2,0,0,,,abd584a
+028-bounding-views,2026-12-21,ieu,signoff slack and electrical on the moved lane views,20.7,0,10.2,,,,,abd584a
+031-release-1.1,2026-12-21,ieu_lane,signoff (release),37.4,0,6.5,0,0,3408,22494,3a309db
+031-release-1.1,2026-12-21,ieu,signoff (release),20.7,0,10.2,0,0,5845,43459,3a309db
