@@ -1,5 +1,5 @@
 028 Timing views that bound the layout's timing
-==============================================
+===============================================
 
 Release 1.0 handed over a cluster model that read every input group 20 to 33 ps better in hold and 23 to 27 ps
 better in setup than the flat timing at SS. Its compare passed only because the tolerance was twice 5% of the

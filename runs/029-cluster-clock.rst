@@ -1,5 +1,5 @@
 029 Clock arrival and skew of the assembled cluster
-==================================================
+===================================================
 
 The README gave the clock skew at SS as 34.6 ps. That is the sign-off's figure over the top's own registers, with
 the lanes as their models. ``make reports``, which times the top with the lanes as their Liberty views, gives 356.3
