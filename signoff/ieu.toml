@@ -29,6 +29,8 @@ name = "ieu_lane"
 lef = "build/ieu_lane/views/ieu_lane.lef"
 gds = "build/ieu_lane/final.gds"
 lib = { slow = "build/ieu_lane/views/bound/ieu_lane_ss.lib", typical = "build/ieu_lane/views/bound/ieu_lane_tt.lib", fast = "build/ieu_lane/views/bound/ieu_lane_ff.lib" }
+# the lane's run of this grade, never the other grade's
+report = "build/signoff/ieu_lane/report.json"
 
 # Each lane draws the power of a whole run of its own (9.14 mW, workload at TT). It is stated here because the
 # default takes it from a run on this very GDS, and without one it counts none; the lane's last run on its present

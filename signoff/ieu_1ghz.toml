@@ -1,0 +1,44 @@
+include = ["signoff/ieu_1ghz.limits.toml", "signoff/ieu_power_sources.toml"]
+design = "designs/ieu_1ghz.json"
+
+# the top's build folder; a trial build is signed off with -D build=FOLDER
+[vars]
+build = "build/ieu"
+
+[files]
+synth = "$build/1_synth.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ieu_1ghz_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ieu_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the flow after the floorplan"
+
+[[macro]]
+name = "ieu_lane"
+lef = "build/ieu_lane/views/ieu_lane.lef"
+gds = "build/ieu_lane/final.gds"
+lib = { slow = "build/ieu_lane/views/bound/ieu_lane_ss.lib", typical = "build/ieu_lane/views/bound/ieu_lane_tt.lib", fast = "build/ieu_lane/views/bound/ieu_lane_ff.lib" }
+# the lane's run of this grade, never the other grade's
+report = "build/signoff/ieu_lane_1ghz/report.json"
+
+# Each lane draws the power of a whole run of its own (9.14 mW, workload at TT). It is stated here because the
+# default takes it from a run on this very GDS, and without one it counts none; the lane's last run on its present
+# GDS gave 8.93 mW.
+[power]
+macro_mw.ieu_lane = 9.14
+
+# the bump landing points that the grid step writes
+[[rebuilt]]
+committed = "signoff/ieu_power_sources.toml"
+built = "$build/3_grid.sources.toml"
