@@ -34,3 +34,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 028-bounding-views,2026-12-21,ieu,signoff slack and electrical on the moved lane views,20.7,0,10.2,,,,,abd584a
 031-release-1.1,2026-12-21,ieu_lane,signoff (release),37.4,0,6.5,0,0,3408,22494,3a309db
 031-release-1.1,2026-12-21,ieu,signoff (release),20.7,0,10.2,0,0,5845,43459,3a309db
+032-1ghz-measure,2026-12-21,ieu_lane,signoff slack at 1.0 GHz on the release 1.1 layout,-73.6,-6086,6.5,,,,,3a309db
+032-1ghz-measure,2026-12-21,ieu,signoff slack at 1.0 GHz on the release 1.1 layouts,-90.3,-7588,10.2,,,,,3a309db
+032-1ghz-measure,2026-12-21,ieu,flat timing at 1.0 GHz on the release 1.1 layouts,-90.4,-39580,13.2,,,,,3a309db
