@@ -10,7 +10,7 @@ LANE_PARAMS = $(if $(IQ_DEPTH),IQ_DEPTH=$(IQ_DEPTH))
 
 LANE_SOURCES = rtl/ieu_pkg.sv rtl/ieu_clock_gate.sv $(sort $(wildcard rtl/ieu_queue_*.sv)) rtl/ieu_issue_queue.sv \
     rtl/ieu_operand_stage.sv rtl/ieu_alu.sv rtl/ieu_result_driver.sv rtl/ieu_lane.sv
-LANE_SDC = constraints/ieu_lane_func.sdc constraints/ieu_lane_shift.sdc
+LANE_SDC = constraints/ieu_lane_1ghz_func.sdc constraints/ieu_lane_shift.sdc
 COMMON_FLOW = flow/common/procs.tcl flow/common/grid.tcl flow/common/scan.tcl
 
 .DELETE_ON_ERROR:
@@ -36,7 +36,7 @@ $(LANE)/1_synth.stamp: $(LANE_SOURCES) $(LANE_SDC) tools/synth.tcl tools/tools.m
 
 $(LANE)/1_synth.v: $(LANE)/1_synth.stamp
 	rm -rf $(LANE)/stages
-	$(call synthesize,ieu_lane,$(LANE),constraints/ieu_lane_func.sdc,$(LANE_SOURCES),$(addprefix param=,$(LANE_PARAMS)))
+	$(call synthesize,ieu_lane,$(LANE),constraints/ieu_lane_1ghz_func.sdc,$(LANE_SOURCES),$(addprefix param=,$(LANE_PARAMS)))
 	$(call log_check,$(LANE)/1_synth.log)
 	@$(call log_excerpt,$(LANE)/1_synth.log)
 	@cat $(LANE)/1_synth.vt.rpt
@@ -89,7 +89,7 @@ check-floorplan-bad:
 clean:
 	rm -rf $(LANE)
 
-.PHONY: cts-lane route-lane gds-lane views-lane signoff-lane compare-lane-views compare-lane-views-bad
+.PHONY: cts-lane route-lane gds-lane views-lane signoff-lane signoff-lane-1ghz compare-lane-views compare-lane-views-bad
 
 cts-lane: $(LANE)/4_cts.odb
 route-lane: $(LANE)/final.def
@@ -160,7 +160,7 @@ $(LANE)/final.gds: $(LANE)/final.def
 # abstract and timing views for the top, one corner a session
 # from the extraction with the cuts' resistance, which the top's ECO and the flat timing read too
 $(LANE)/views/ieu_lane.lef $(LANE_VIEWS) $(LANE)/views/ieu_lane.spef &: $(LANE)/final.def flow/lane/views.tcl \
-    flow/common/extract.tcl constraints/ieu_lane_func.sdc
+    flow/common/extract.tcl constraints/ieu_lane_1ghz_func.sdc
 	mkdir -p $(LANE)/views
 	EXTRACT_DEF=$(LANE)/final.def EXTRACT_SPEF=$(LANE)/views/ieu_lane.spef EXTRACT_LEFS= \
 	    openroad -no_splash -no_init -threads $(LAYOUT_THREADS) -exit flow/common/extract.tcl > $(LANE)/views/extract.log 2>&1 \
@@ -229,6 +229,10 @@ SIGNOFF_FLAGS ?=
 signoff-lane: $(LANE)/final.def $(LANE)/final.gds
 	signoff run signoff/ieu_lane.toml --out build/signoff/ieu_lane -j 8 $(SIGNOFF_FLAGS)
 
+# the same layout at the 1.0 GHz grade
+signoff-lane-1ghz: $(LANE)/final.def $(LANE)/final.gds
+	signoff run signoff/ieu_lane_1ghz.toml --out build/signoff/ieu_lane_1ghz -j 8 $(SIGNOFF_FLAGS)
+
 # the lane clock rule of the interface, which the ports never show: the bench with a probe in each lane's clock
 # gate, on the RTL and on two faulty copies that keep a lane clocked while it is disabled and empty
 .PHONY: check-lane-clock check-lane-clock-bad
@@ -256,10 +260,12 @@ pictures:
 check:
 	bash tests/run_checks.sh
 
-# every level from a clean checkout to GDS, the sign-off of each, the project's own checks, and the hand-off views and reports
+# every level from a clean checkout to GDS, the sign-off of each at both grades, the project's own checks, and the
+# hand-off views and reports
 .PHONY: signoff
 signoff:
-	@failed=""; for target in signoff-lane views-lane compare-lane-views compare-lane-views-bad signoff-top check-top-routed own-checks \
+	@failed=""; for target in signoff-lane signoff-lane-1ghz views-lane compare-lane-views compare-lane-views-bad \
+	    signoff-top signoff-top-1ghz check-top-routed own-checks \
 	    views views-compare views-compare-bad views-abstract-bad views-match-bad cluster-clock cluster-clock-bad reports; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \

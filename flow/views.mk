@@ -25,13 +25,13 @@ VIEWS_COPIES = $(TOP)/final.def:top.def $(TOP)/final.v:top.v $(TOP)/final.gds:to
 VIEWS_LAYOUTS = $(foreach copy,$(VIEWS_COPIES),$(firstword $(subst :, ,$(copy))))
 VIEWS_COPY_NAMES = $(foreach copy,$(VIEWS_COPIES),$(lastword $(subst :, ,$(copy))))
 
-CLUSTER_BASE = $(addprefix $(CLUSTER_VIEWS)/,ieu.gds ieu.lef ieu.v ieu.chains.txt ieu_func.sdc ieu_shift.sdc \
+CLUSTER_BASE = $(addprefix $(CLUSTER_VIEWS)/,ieu.gds ieu.lef ieu.v ieu.chains.txt ieu_func.sdc ieu_1ghz_func.sdc ieu_shift.sdc \
     ieu_insertion.txt $(foreach corner,$(VIEWS_CORNERS),ieu_$(corner).spef)) \
     $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/ieu_$(corner).written.lib)
 CLUSTER_MODELS = $(foreach corner,$(VIEWS_CORNERS),$(CLUSTER_VIEWS)/ieu_$(corner).lib)
 CLUSTER_FILES = $(CLUSTER_BASE) $(CLUSTER_MODELS)
 LANE_FILES = $(addprefix $(LANE_HANDOFF)/,ieu_lane.gds ieu_lane.lef ieu_lane.v ieu_lane.chains.txt ieu_lane_func.sdc \
-    ieu_lane_shift.sdc $(foreach corner,$(VIEWS_CORNERS),ieu_lane_$(corner).lib ieu_lane_$(corner).spef))
+    ieu_lane_1ghz_func.sdc ieu_lane_shift.sdc $(foreach corner,$(VIEWS_CORNERS),ieu_lane_$(corner).lib ieu_lane_$(corner).spef))
 
 views: $(CLUSTER_FILES) $(LANE_FILES)
 	@cat $(VIEWS_WORK)/abstract.txt $(CLUSTER_VIEWS)/ieu_insertion.txt
@@ -70,12 +70,14 @@ $(CLUSTER_VIEWS)/ieu.spef: $(VIEWS)/extract.stamp $(VIEWS_INPUTS)/copied
 CLUSTER_SCRIPTS = $(addprefix flow/views/,handoff_sdc.py abstract.tcl abstract_fixup.py model.tcl insertion.tcl)
 VIEWS_SESSION = VIEWS_INPUTS=$(VIEWS_INPUTS) VIEWS_DIR=$(CLUSTER_VIEWS) VIEWS_WORK=$(VIEWS_WORK)
 
-$(VIEWS)/cluster.stamp: $(VIEWS)/extract.stamp $(CLUSTER_SCRIPTS) constraints/ieu_func.sdc constraints/ieu_shift.sdc FORCE
+$(VIEWS)/cluster.stamp: $(VIEWS)/extract.stamp $(CLUSTER_SCRIPTS) constraints/ieu_func.sdc constraints/ieu_1ghz_func.sdc \
+    constraints/ieu_shift.sdc FORCE
 	$(call stamp,$(TOOL_VERSIONS))
 
 $(CLUSTER_BASE): private LAYOUT_THREADS = $(VIEWS_THREADS)
 $(CLUSTER_BASE) &: $(VIEWS)/cluster.stamp $(CLUSTER_VIEWS)/ieu.spef $(VIEWS_INPUTS)/copied
 	python3 flow/views/handoff_sdc.py constraints/ieu_func.sdc $(CLUSTER_VIEWS)/ieu_func.sdc
+	python3 flow/views/handoff_sdc.py constraints/ieu_1ghz_func.sdc $(CLUSTER_VIEWS)/ieu_1ghz_func.sdc
 	python3 flow/views/handoff_sdc.py constraints/ieu_shift.sdc $(CLUSTER_VIEWS)/ieu_shift.sdc
 	$(VIEWS_SESSION) $(call layout,flow/views/abstract.tcl,$(VIEWS_WORK)/abstract.log)
 	python3 flow/views/abstract_fixup.py $(VIEWS_WORK)/ieu.abstract.lef $(VIEWS_INPUTS)/top.def \
@@ -97,12 +99,13 @@ $(CLUSTER_BASE) &: $(VIEWS)/cluster.stamp $(CLUSTER_VIEWS)/ieu.spef $(VIEWS_INPU
 
 # the lane: the views that the top was built with, and its neighbours' constraints
 $(VIEWS)/lane.stamp: $(VIEWS)/inputs.stamp flow/views/handoff_sdc.py constraints/ieu_lane_func.sdc \
-    constraints/ieu_lane_shift.sdc FORCE
+    constraints/ieu_lane_1ghz_func.sdc constraints/ieu_lane_shift.sdc FORCE
 	$(call stamp,)
 
 $(LANE_FILES) &: $(VIEWS)/lane.stamp $(VIEWS_INPUTS)/copied
 	mkdir -p $(LANE_HANDOFF)
 	python3 flow/views/handoff_sdc.py constraints/ieu_lane_func.sdc $(LANE_HANDOFF)/ieu_lane_func.sdc
+	python3 flow/views/handoff_sdc.py constraints/ieu_lane_1ghz_func.sdc $(LANE_HANDOFF)/ieu_lane_1ghz_func.sdc
 	python3 flow/views/handoff_sdc.py constraints/ieu_lane_shift.sdc $(LANE_HANDOFF)/ieu_lane_shift.sdc
 	cp $(VIEWS_INPUTS)/lane.lef $(LANE_HANDOFF)/ieu_lane.lef
 	cp $(VIEWS_INPUTS)/lane.v $(LANE_HANDOFF)/ieu_lane.v
@@ -194,8 +197,9 @@ views-match-bad: $(VIEWS_INPUTS)/copied
 	  > $(VIEWS_WORK)/bad/match.log 2>&1; status=$$?; cat $(VIEWS_WORK)/bad/match.log; \
 	  [ $$status -ne 0 ] && grep -q "are not one layout" $(VIEWS_WORK)/bad/match.log
 
-# timing reports of both levels in both modes at each corner, one session each
-REPORT_RUNS = $(foreach level,ieu ieu_lane,$(foreach mode,func shift,$(foreach corner,$(VIEWS_CORNERS),$(level)_$(mode)_$(corner))))
+# timing reports of both levels in both modes at each corner, one session each; the functional mode of each grade
+REPORT_MODES = func func_1ghz shift
+REPORT_RUNS = $(foreach level,ieu ieu_lane,$(foreach mode,$(REPORT_MODES),$(foreach corner,$(VIEWS_CORNERS),$(level)_$(mode)_$(corner))))
 
 $(VIEWS)/reports.stamp: $(VIEWS)/extract.stamp flow/views/reports.tcl $(wildcard constraints/*.sdc) FORCE
 	$(call stamp,$(TOOL_VERSIONS))
@@ -204,14 +208,16 @@ $(REPORTS)/excerpt.txt: private LAYOUT_THREADS = $(VIEWS_THREADS)
 $(REPORTS)/excerpt.txt: $(VIEWS)/reports.stamp $(CLUSTER_VIEWS)/ieu.spef $(VIEWS_INPUTS)/copied
 	mkdir -p $(REPORTS)/logs
 	rm -f $(REPORTS)/*.rpt $(REPORTS)/*.excerpt
-	@for corner in $(VIEWS_CORNERS); do for mode in func shift; do \
+	@for corner in $(VIEWS_CORNERS); do for mode in $(REPORT_MODES); do \
+	  top_sdc=constraints/ieu_$$mode.sdc; lane_sdc=constraints/ieu_lane_$$mode.sdc; \
+	  if [ $$mode = func_1ghz ]; then top_sdc=constraints/ieu_1ghz_func.sdc; lane_sdc=constraints/ieu_lane_1ghz_func.sdc; fi; \
 	  REPORT_LEVEL=ieu REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_DEF=$(VIEWS_INPUTS)/top.def \
-	    REPORT_SPEF=$(CLUSTER_VIEWS)/ieu.spef REPORT_SDC=constraints/ieu_$$mode.sdc \
+	    REPORT_SPEF=$(CLUSTER_VIEWS)/ieu.spef REPORT_SDC=$$top_sdc \
 	    REPORT_BLOCK_LEF=$(VIEWS_INPUTS)/lane.lef REPORT_BLOCK_LIB=$(VIEWS_INPUTS)/lane_$$corner.lib \
 	    REPORT_OUT=$(REPORTS)/ieu_$${mode}_$$corner.rpt \
 	    $(call layout,flow/views/reports.tcl,$(REPORTS)/logs/ieu_$${mode}_$$corner.log); \
 	  REPORT_LEVEL=ieu_lane REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_DEF=$(VIEWS_INPUTS)/lane.def \
-	    REPORT_SPEF=$(VIEWS_INPUTS)/lane.spef REPORT_SDC=constraints/ieu_lane_$$mode.sdc \
+	    REPORT_SPEF=$(VIEWS_INPUTS)/lane.spef REPORT_SDC=$$lane_sdc \
 	    REPORT_OUT=$(REPORTS)/ieu_lane_$${mode}_$$corner.rpt \
 	    $(call layout,flow/views/reports.tcl,$(REPORTS)/logs/ieu_lane_$${mode}_$$corner.log); \
 	done; done

@@ -43,12 +43,16 @@ step model python3 model/check_model.py
 step vectors vectors_current
 step lane-clock make check-lane-clock check-lane-clock-bad
 step ieu-function signoff_step ci-ieu-function signoff/ieu.toml --only lock,design,bench,coverage,mutants
+step ieu-1ghz-function signoff_step ci-ieu-1ghz-function signoff/ieu_1ghz.toml --only lock,design
 step lane-function signoff_step ci-lane-function signoff/ieu_lane.toml --only lock,design
+step lane-1ghz-function signoff_step ci-lane-1ghz-function signoff/ieu_lane_1ghz.toml --only lock,design
 step lane-flow bash .ci/flow.sh
 step lane-early signoff_step ci-lane-early signoff/ieu_lane.toml --early build/ieu_lane/3_place.def
+step lane-1ghz-early signoff_step ci-lane-1ghz-early signoff/ieu_lane_1ghz.toml --early build/ieu_lane/3_place.def
 step top-synthesis make synth-top
 step top-floorplan make views-lane check-top-floorplan check-top-floorplan-bad
 step top-early signoff_step ci-top-early signoff/ieu.toml --early build/ieu/1_synth.v
+step top-1ghz-early signoff_step ci-top-1ghz-early signoff/ieu_1ghz.toml --early build/ieu/1_synth.v
 
 echo "checks: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

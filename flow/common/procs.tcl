@@ -1,4 +1,15 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
+set constraints [file normalize [file dirname [info script]]/../../constraints]
+
+# The layout is closed at the 1.0 GHz grade, and the 900 MHz grade is signed off on the same database. The shift
+# mode is the same in both grades.
+proc flow_sdc {level mode} {
+    global constraints
+    if {$mode eq "func"} {
+        return $constraints/${level}_1ghz_func.sdc
+    }
+    return $constraints/${level}_$mode.sdc
+}
 
 # kit views: LVT and SLVT cells, slow corner
 proc read_kit {} {

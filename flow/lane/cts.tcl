@@ -20,7 +20,7 @@ foreach mode {func shift} {
     foreach corner {slow fast} {
         define_scene ${mode}_$corner -mode $mode -liberty $libraries($corner)
     }
-    read_sdc -mode $mode $root/constraints/ieu_lane_$mode.sdc
+    read_sdc -mode $mode [flow_sdc ieu_lane $mode]
 }
 set_mode func
 source $platform/setRC.tcl
@@ -43,7 +43,7 @@ report_cts -out_file $build/4_cts.tree.rpt
 # port delays now count from the mean arrival of the built tree
 set ::clock_tree_built 1
 foreach mode {func shift} {
-    read_sdc -mode $mode $root/constraints/ieu_lane_$mode.sdc
+    read_sdc -mode $mode [flow_sdc ieu_lane $mode]
 }
 set_mode func
 

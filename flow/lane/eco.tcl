@@ -20,7 +20,7 @@ foreach mode {func shift} {
     foreach corner {slow fast} {
         define_scene ${mode}_$corner -mode $mode -liberty $libraries($corner)
     }
-    read_sdc -mode $mode $root/constraints/ieu_lane_$mode.sdc
+    read_sdc -mode $mode [flow_sdc ieu_lane $mode]
 }
 set_mode func
 source $platform/setRC.tcl
@@ -30,11 +30,13 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_eco.spef
 read_spef $build/6_eco.spef
 
-# the routed lane is left as it is unless it has violations
+# The routed lane is left as it is unless it misses. Sign-off's extraction read the hold of an input port path
+# 5.3 ps worse than this one (run 033), so hold is held to a few ps here.
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set hold_target 6.0
 puts "eco: routed lane at setup $setup ps, hold $hold ps"
-if {$setup >= 0.0 && $hold >= 0.0} {
+if {$setup >= 0.0 && $hold >= $hold_target} {
     puts "eco: no violations, the routed database stays final"
     exit
 }
@@ -47,7 +49,7 @@ remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin 5 -skip_buffer_removal -skip_pin_swap
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
-repair_timing -hold -hold_margin 2 -hold_missed_only
+repair_timing -hold -hold_margin [expr {$hold_target + 2.0}] -hold_missed_only
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 
 # new and resized cells move, the rest stay where the router left them

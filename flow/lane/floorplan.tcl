@@ -8,7 +8,7 @@ source $root/flow/common/scan.tcl
 read_kit
 read_verilog $build/1_synth.v
 link_design ieu_lane
-read_sdc $root/constraints/ieu_lane_func.sdc
+read_sdc [flow_sdc ieu_lane func]
 source $platform/setRC.tcl
 
 # planned cell area: the netlist with scan twins, and an allowance for all that the flow adds up to routing

@@ -7,7 +7,7 @@ source $root/flow/common/procs.tcl
 set mode $::env(LANE_MODE)
 read_kit
 read_db $build/3_place.odb
-read_sdc $root/constraints/ieu_lane_$mode.sdc
+read_sdc [flow_sdc ieu_lane $mode]
 source $platform/setRC.tcl
 estimate_parasitics -placement
 check_constraints

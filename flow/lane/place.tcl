@@ -6,7 +6,7 @@ source $root/flow/common/scan.tcl
 
 read_kit
 read_db $build/2_floorplan.odb
-read_sdc $root/constraints/ieu_lane_func.sdc
+read_sdc [flow_sdc ieu_lane func]
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_dont_use {DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}

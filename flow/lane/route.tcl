@@ -20,7 +20,7 @@ foreach mode {func shift} {
     foreach corner {slow fast} {
         define_scene ${mode}_$corner -mode $mode -liberty $libraries($corner)
     }
-    read_sdc -mode $mode $root/constraints/ieu_lane_$mode.sdc
+    read_sdc -mode $mode [flow_sdc ieu_lane $mode]
 }
 set_mode func
 source $platform/setRC.tcl

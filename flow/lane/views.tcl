@@ -17,7 +17,7 @@ foreach file [lsort [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SE
 read_db $build/final.odb
 
 # the functional constraints without their driving cells, which the model would count into every arc
-set source [open $root/constraints/ieu_lane_func.sdc]
+set source [open [flow_sdc ieu_lane func]]
 set text [read $source]
 close $source
 set dropped [regsub -all -line {^set_driving_cell .*$} $text {} text]

@@ -19,7 +19,7 @@ read_liberty $lane_lib
 read_db $build/final.odb
 set ::clock_tree_built 1
 read_spef $build/final.spef
-read_sdc $root/constraints/ieu_func.sdc
+read_sdc [flow_sdc ieu func]
 read_spef $build/final.spef
 
 # register arrivals midway between the early and the late edge, by the top's modules and the lanes

@@ -23,7 +23,7 @@ foreach mode {func shift} {
     foreach corner {slow fast} {
         define_scene ${mode}_$corner -mode $mode -liberty $libraries($corner)
     }
-    read_sdc -mode $mode $root/constraints/ieu_$mode.sdc
+    read_sdc -mode $mode [flow_sdc ieu $mode]
 }
 set_mode func
 source $platform/setRC.tcl
@@ -136,7 +136,7 @@ report_cts -out_file $build/4_cts.tree.rpt
 set ::clock_tree_built 1
 estimate_parasitics -placement
 foreach mode {func shift} {
-    read_sdc -mode $mode $root/constraints/ieu_$mode.sdc
+    read_sdc -mode $mode [flow_sdc ieu $mode]
 }
 set_mode func
 estimate_parasitics -placement

@@ -31,7 +31,7 @@ foreach mode {func shift} {
     foreach corner {slow fast} {
         define_scene ${mode}_$corner -mode $mode -liberty $libraries($corner)
     }
-    read_sdc -mode $mode $root/constraints/ieu_$mode.sdc
+    read_sdc -mode $mode [flow_sdc ieu $mode]
 }
 set_mode func
 source $platform/setRC.tcl
@@ -59,7 +59,7 @@ proc routed_slack {} {
         > $build/6_eco.extract.log 2>@1
     read_spef $build/final.spef
     foreach mode {func shift} {
-        read_sdc -mode $mode $root/constraints/ieu_$mode.sdc
+        read_sdc -mode $mode [flow_sdc ieu $mode]
     }
     set_mode func
     read_spef $build/final.spef

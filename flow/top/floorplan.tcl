@@ -9,7 +9,7 @@ read_lef $::env(LANE_LEF)
 read_liberty $::env(LANE_LIB)
 read_verilog $build/1_synth.v
 link_design ieu
-read_sdc $root/constraints/ieu_func.sdc
+read_sdc [flow_sdc ieu func]
 source $platform/setRC.tcl
 
 # sizes derived in doc/floorplan.rst

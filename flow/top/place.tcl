@@ -9,7 +9,7 @@ read_kit
 read_lef $::env(LANE_LEF)
 read_liberty $::env(LANE_LIB)
 read_db $build/3_grid.odb
-read_sdc $root/constraints/ieu_func.sdc
+read_sdc [flow_sdc ieu func]
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use {DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}

@@ -24,7 +24,7 @@ foreach mode {func shift} {
     foreach corner {slow fast} {
         define_scene ${mode}_$corner -mode $mode -liberty $libraries($corner)
     }
-    read_sdc -mode $mode $root/constraints/ieu_$mode.sdc
+    read_sdc -mode $mode [flow_sdc ieu $mode]
 }
 set_mode func
 source $platform/setRC.tcl
@@ -43,7 +43,7 @@ set_dont_touch $trunk
 global_route -congestion_report_file $build/5_route.congestion.rpt -verbose
 estimate_parasitics -global_routing
 foreach mode {func shift} {
-    read_sdc -mode $mode $root/constraints/ieu_$mode.sdc
+    read_sdc -mode $mode [flow_sdc ieu $mode]
 }
 set_mode func
 estimate_parasitics -global_routing
@@ -96,7 +96,7 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/5_route.spef
 read_spef $build/5_route.spef
 foreach mode {func shift} {
-    read_sdc -mode $mode $root/constraints/ieu_$mode.sdc
+    read_sdc -mode $mode [flow_sdc ieu $mode]
 }
 set_mode func
 read_spef $build/5_route.spef

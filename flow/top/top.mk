@@ -13,7 +13,7 @@ LANE_BOUND_VIEWS = $(addprefix $(LANE_BOUND)/ieu_lane_,ss.lib tt.lib ff.lib)
 
 TOP_SOURCES = rtl/ieu_pkg.sv rtl/ieu_clock_gate.sv rtl/ieu_dispatch.sv rtl/ieu_tag_repeater.sv rtl/ieu_late_bypass.sv \
     rtl/ieu_redirect_pick.sv rtl/ieu_lane.sv rtl/ieu.sv
-TOP_SDC = constraints/ieu_func.sdc constraints/ieu_shift.sdc
+TOP_SDC = constraints/ieu_1ghz_func.sdc constraints/ieu_shift.sdc
 TOP_FLOW = flow/common/procs.tcl flow/common/scan.tcl flow/top/ports.tcl
 # The lane's views enter each stamp by content, not as prerequisites, so that building the top never rebuilds the
 # lane; a new lane view reruns every top step, since each one times the lane through them.
@@ -35,7 +35,7 @@ $(TOP)/1_synth.stamp: $(TOP_SOURCES) $(TOP_SDC) tools/synth.tcl tools/tools.mk F
 
 $(TOP)/1_synth.v: $(TOP)/1_synth.stamp
 	rm -rf $(TOP)/stages
-	$(call synthesize,ieu,$(TOP),constraints/ieu_func.sdc,$(TOP_SOURCES),blackbox=ieu_lane)
+	$(call synthesize,ieu,$(TOP),constraints/ieu_1ghz_func.sdc,$(TOP_SOURCES),blackbox=ieu_lane)
 	$(call log_check,$(TOP)/1_synth.log)
 	@cat $(TOP)/1_synth.area.rpt
 
@@ -69,7 +69,7 @@ $(TOP)/4_place.odb: $(TOP)/4_place.stamp
 
 $(TOP)/4_place.v $(TOP)/4_place.def $(TOP)/4_place.chains.txt: $(TOP)/4_place.odb
 
-.PHONY: cts-top route-top gds-top signoff-top report-top-clock
+.PHONY: cts-top route-top gds-top signoff-top signoff-top-1ghz report-top-clock
 
 cts-top: $(TOP)/4_cts.odb
 route-top: $(TOP)/final.def
@@ -161,3 +161,7 @@ report-top-clock:
 # the whole sign-off of the routed cluster; its levels check reads the lane's own run
 signoff-top: $(TOP)/final.def $(TOP)/final.gds
 	signoff run signoff/ieu.toml --out build/signoff/ieu-full -j 8 $(SIGNOFF_FLAGS)
+
+# the same layout at the 1.0 GHz grade, on the lane's run of that grade
+signoff-top-1ghz: $(TOP)/final.def $(TOP)/final.gds
+	signoff run signoff/ieu_1ghz.toml --out build/signoff/ieu_1ghz-full -j 8 $(SIGNOFF_FLAGS)

@@ -101,7 +101,9 @@ check-four-state-bad: $(CHECK_MODELS)
 	  [ $$status -ne 0 ] && grep -q "^unknown res_valid" $(CHECKS)/bad/four_state.log && \
 	  ! grep -q "^unknown cmp_valid" $(CHECKS)/bad/four_state.log
 
-# flat timing of the cluster: both modes at the slow and the fast corner, one session each
+# flat timing of the cluster: the functional mode of each grade and the shift mode, at the slow and the fast corner,
+# one session each; a run is NAME:SDC
+FLAT_RUNS ?= func:ieu_func func_1ghz:ieu_1ghz_func shift:ieu_shift
 CHECK_TOP_SPEF = $$([ -f $(CHECK_INPUTS)/top.spef ] && echo $(CHECK_INPUTS)/top.spef)
 FLAT_INPUTS = FLAT_LANE_NETLIST=$(CHECK_INPUTS)/lane.v FLAT_TOP_NETLIST=$(CHECK_INPUTS)/top.v \
     FLAT_TOP_SPEF=$(CHECK_TOP_SPEF)
@@ -110,18 +112,19 @@ check-flat-timing: checks-inputs
 	@mkdir -p $(CHECKS)/flat
 	@if [ "$$(cat $(CHECK_INPUTS)/top.stage)" = final ] && [ ! -f $(CHECK_INPUTS)/top.spef ]; then \
 	  echo "flat timing: the routed top has no parasitics"; exit 1; fi
-	@status=0; for mode in func shift; do for corner in ss ff; do \
-	  name=$$mode.$$corner; reference=""; \
+	@status=0; for run in $(FLAT_RUNS); do for corner in ss ff; do \
+	  mode=$${run%%_*}; mode=$${mode%%:*}; sdc=constraints/$${run#*:}.sdc; name=$${run%%:*}.$$corner; reference=""; \
 	  if [ -f $(CHECK_INPUTS)/top.spef ]; then \
 	    reference=$(CHECKS)/flat/$$name.reference; \
-	    $(FLAT_INPUTS) FLAT_LANE_LIB=$(CHECK_INPUTS)/lane_$$corner.lib FLAT_SDC=constraints/ieu_$$mode.sdc \
+	    $(FLAT_INPUTS) FLAT_LANE_LIB=$(CHECK_INPUTS)/lane_$$corner.lib FLAT_SDC=$$sdc \
 	      FLAT_CORNER=$$corner FLAT_REFERENCE=$$reference \
 	      $(call timing_session,$(CHECK_SCRIPTS)/port_reference.tcl,$(CHECKS)/flat/$$name.reference.log) || \
 	      { tail -n 15 $(CHECKS)/flat/$$name.reference.log; status=1; continue; }; \
 	  fi; \
-	  $(FLAT_INPUTS) FLAT_LANE_SPEF=$(CHECK_INPUTS)/lane_$$corner.spef FLAT_SDC=constraints/ieu_$$mode.sdc \
+	  $(FLAT_INPUTS) FLAT_LANE_SPEF=$(CHECK_INPUTS)/lane_$$corner.spef FLAT_SDC=$$sdc \
 	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORT=$(CHECKS)/flat/$$name.rpt FLAT_REFERENCE=$$reference \
 	    $(call timing_session,$(CHECK_SCRIPTS)/flat_timing.tcl,$(CHECKS)/flat/$$name.log) || status=1; \
+	  echo "$$name ($$sdc)"; \
 	  grep -h "^flat " $(CHECKS)/flat/$$name.log || { tail -n 15 $(CHECKS)/flat/$$name.log; status=1; }; \
 	done; done; exit $$status
 
@@ -134,57 +137,80 @@ check-flat-timing-bad: checks-inputs
 	  [ $$status -ne 0 ] && grep -q "^flat timing: negative slack" $(CHECKS)/bad/flat.log
 
 # static IR drop of the assembled cluster: workload activity from several start states, power per instance, the
-# grid flat and by level
+# grid flat and by level. Each grade runs the workload at its own period, against its own sign-off runs, and holds
+# the levels to its own shares; IR_GRADE names the grade's top configuration.
+IR_GRADE ?= ieu
+IR_GRADES = ieu ieu_1ghz
+IR_PERIOD_NS.ieu = 1.111
+IR_PERIOD_NS.ieu_1ghz = 1.000
+IR_TOP_SDC.ieu = constraints/ieu_func.sdc
+IR_TOP_SDC.ieu_1ghz = constraints/ieu_1ghz_func.sdc
+IR_LANE_SDC.ieu = constraints/ieu_lane_func.sdc
+IR_LANE_SDC.ieu_1ghz = constraints/ieu_lane_1ghz_func.sdc
+IR_SHARES.ieu = --top-share-pct 1.8 --lane-share-pct 0.6
+IR_SHARES.ieu_1ghz = --top-share-pct 1.7 --lane-share-pct 0.7
+IR_SIGNOFF_TOP.ieu = build/signoff/ieu-full/power/instances.tsv
+IR_SIGNOFF_TOP.ieu_1ghz = build/signoff/ieu_1ghz-full/power/instances.tsv
+IR_SIGNOFF_LANE.ieu = build/signoff/ieu_lane/power/instances.tsv
+IR_SIGNOFF_LANE.ieu_1ghz = build/signoff/ieu_lane_1ghz/power/instances.tsv
+
 IR_SEEDS = 1 2 3
 IR_OPENROAD = openroad -threads 4 -no_splash -exit {script}
-IR_SIGNOFF_TOP ?= build/signoff/ieu-full/power/instances.tsv
-IR_SIGNOFF_LANE ?= build/signoff/ieu_lane/power/instances.tsv
-IR_VCDS = $(foreach seed,$(IR_SEEDS),$(CHECKS)/ir/activity/seed$(seed)/workload.vcd)
+IR_WORK = $(CHECKS)/ir/$(IR_GRADE)
+IR_VCDS = $(foreach seed,$(IR_SEEDS),$(IR_WORK)/activity/seed$(seed)/workload.vcd)
 
-$(CHECKS)/ir/activity/seed%/workload.vcd: $(CHECK_INPUTS)/lane.v $(CHECK_INPUTS)/top.v $(CHECK_MODELS) tb/ieu_tb.sv \
+$(IR_WORK)/activity/seed%/workload.vcd: $(CHECK_INPUTS)/lane.v $(CHECK_INPUTS)/top.v $(CHECK_MODELS) tb/ieu_tb.sv \
     tests/cases/workload.vec $(CHECK_SCRIPTS)/ir_activity.py
 	@[ -n "$(NETLIST_SIMULATOR_RANDOM_START)" ] || { echo "activity: no NETLIST_SIMULATOR_RANDOM_START"; exit 1; }
+	@[ -n "$(IR_PERIOD_NS.$(IR_GRADE))" ] || { echo "activity: no grade $(IR_GRADE)"; exit 1; }
 	python3 $(CHECK_SCRIPTS)/ir_activity.py --lane-netlist $(CHECK_INPUTS)/lane.v --top-netlist $(CHECK_INPUTS)/top.v \
-	  --bench tb/ieu_tb.sv --package rtl/ieu_pkg.sv --models $(CHECK_MODELS) \
-	  --simulator "$(NETLIST_SIMULATOR_RANDOM_START)" --seed $* --work $(CHECKS)/ir/activity/seed$*
+	  --bench tb/ieu_tb.sv --package rtl/ieu_pkg.sv --models $(CHECK_MODELS) --period-ns $(IR_PERIOD_NS.$(IR_GRADE)) \
+	  --simulator "$(NETLIST_SIMULATOR_RANDOM_START)" --seed $* --work $(IR_WORK)/activity/seed$*
 
 IR_LAYOUT = --openroad "$(IR_OPENROAD)" --lane-def $(CHECK_INPUTS)/lane.def --lane-lef $(CHECK_INPUTS)/lane.lef \
     --top-def $(CHECK_INPUTS)/top.def $(addprefix --cell-lef ,$(CHECK_CELL_LEF))
 
 IR_POWER_VIEWS = --lane-spef $(CHECK_INPUTS)/lane_tt.spef --lane-lib $(CHECK_INPUTS)/lane_tt.lib \
-    --lane-sdc constraints/ieu_lane_func.sdc --top-sdc constraints/ieu_func.sdc --top-spef "$(CHECK_TOP_SPEF)"
+    --lane-sdc $(IR_LANE_SDC.$(IR_GRADE)) --top-sdc $(IR_TOP_SDC.$(IR_GRADE)) --top-spef "$(CHECK_TOP_SPEF)"
 
-$(CHECKS)/ir/power/top.tsv: $(IR_VCDS) $(CHECK_INPUTS)/lane.def $(CHECK_INPUTS)/top.def $(CHECK_SCRIPTS)/ir_power.tcl \
+$(IR_WORK)/power/top.tsv: $(IR_VCDS) $(CHECK_INPUTS)/lane.def $(CHECK_INPUTS)/top.def $(CHECK_SCRIPTS)/ir_power.tcl \
     $(CHECK_SCRIPTS)/ir_report.py
-	python3 $(CHECK_SCRIPTS)/ir_report.py power $(IR_LAYOUT) --work $(CHECKS)/ir/power $(addprefix --vcd ,$(IR_VCDS)) \
+	python3 $(CHECK_SCRIPTS)/ir_report.py power $(IR_LAYOUT) --work $(IR_WORK)/power $(addprefix --vcd ,$(IR_VCDS)) \
 	  $(IR_POWER_VIEWS)
 
-# the load against the sign-off's power run of the same layouts, then the drop
+# the load against the sign-off's power run of the same layouts, then the drop; each grade in turn
 check-ir: checks-inputs
-	@$(CHECKS_MAKE) CHECK_SNAPSHOT=keep $(CHECKS)/ir/power/top.tsv
+	@status=0; for grade in $(IR_GRADES); do \
+	  echo "== grade $$grade"; $(CHECKS_MAKE) CHECK_SNAPSHOT=keep IR_GRADE=$$grade check-ir-grade || status=1; \
+	done; exit $$status
+
+.PHONY: check-ir-grade
+check-ir-grade:
+	@$(CHECKS_MAKE) CHECK_SNAPSHOT=keep $(IR_WORK)/power/top.tsv
 	@status=0; \
-	python3 $(CHECK_SCRIPTS)/ir_report.py compare --power $(CHECKS)/ir/power \
-	  --signoff-top $(IR_SIGNOFF_TOP) --signoff-lane $(IR_SIGNOFF_LANE) --signoff-config signoff/ieu.toml || status=1; \
-	python3 $(CHECK_SCRIPTS)/ir_report.py grid $(IR_LAYOUT) --work $(CHECKS)/ir/grid --power $(CHECKS)/ir/power \
-	  --sources $(CHECK_INPUTS)/top.sources.toml || status=1; \
+	python3 $(CHECK_SCRIPTS)/ir_report.py compare --power $(IR_WORK)/power \
+	  --signoff-top $(IR_SIGNOFF_TOP.$(IR_GRADE)) --signoff-lane $(IR_SIGNOFF_LANE.$(IR_GRADE)) \
+	  --signoff-config signoff/$(IR_GRADE).toml || status=1; \
+	python3 $(CHECK_SCRIPTS)/ir_report.py grid $(IR_LAYOUT) --work $(IR_WORK)/grid --power $(IR_WORK)/power \
+	  --sources $(CHECK_INPUTS)/top.sources.toml $(IR_SHARES.$(IR_GRADE)) || status=1; \
 	exit $$status
 
 # one source point a rail, a load derated to 0.8 as the check's own load once was, and a dump without lane 5
 check-ir-bad: checks-inputs
-	@$(CHECKS_MAKE) CHECK_SNAPSHOT=keep $(CHECKS)/ir/power/top.tsv
+	@$(CHECKS_MAKE) CHECK_SNAPSHOT=keep $(IR_WORK)/power/top.tsv
 	@mkdir -p $(CHECKS)/bad
-	@python3 $(CHECK_SCRIPTS)/ir_report.py compare --power $(CHECKS)/ir/power --derate 0.8 \
-	  --signoff-top $(IR_SIGNOFF_TOP) --signoff-lane $(IR_SIGNOFF_LANE) > $(CHECKS)/bad/ir_power.log 2>&1; \
+	@python3 $(CHECK_SCRIPTS)/ir_report.py compare --power $(IR_WORK)/power --derate 0.8 \
+	  --signoff-top $(IR_SIGNOFF_TOP.$(IR_GRADE)) --signoff-lane $(IR_SIGNOFF_LANE.$(IR_GRADE)) > $(CHECKS)/bad/ir_power.log 2>&1; \
 	  status=$$?; cat $(CHECKS)/bad/ir_power.log; \
 	  [ $$status -ne 0 ] && grep -q "^IR POWER FAIL" $(CHECKS)/bad/ir_power.log && \
 	  grep -q "^top: the shortfall passes" $(CHECKS)/bad/ir_power.log
-	@python3 $(CHECK_SCRIPTS)/ir_report.py grid $(IR_LAYOUT) --work $(CHECKS)/bad/ir --power $(CHECKS)/ir/power \
+	@python3 $(CHECK_SCRIPTS)/ir_report.py grid $(IR_LAYOUT) --work $(CHECKS)/bad/ir --power $(IR_WORK)/power \
 	  --sources tests/cases/ir_bad.sources.toml --method flat > $(CHECKS)/bad/ir.log 2>&1; status=$$?; \
 	  cat $(CHECKS)/bad/ir.log; \
 	  [ $$status -ne 0 ] && grep -q "^IR FAIL" $(CHECKS)/bad/ir.log && \
 	  grep -q "^FIGURE ir_drop_VDD_pct .* (limit" $(CHECKS)/bad/ir.log
 	@sed '1,/^\$$enddefinitions/ s/^\$$scope module u_lane5 \$$end$$/\$$scope module lane5_unrecorded \$$end/' \
-	  $(CHECKS)/ir/activity/seed1/workload.vcd > $(CHECKS)/bad/ir_lane5.vcd
+	  $(IR_WORK)/activity/seed1/workload.vcd > $(CHECKS)/bad/ir_lane5.vcd
 	@python3 $(CHECK_SCRIPTS)/ir_report.py power $(IR_LAYOUT) --levels lane --work $(CHECKS)/bad/ir_lane \
 	  --vcd $(CHECKS)/bad/ir_lane5.vcd $(IR_POWER_VIEWS) > $(CHECKS)/bad/ir_lane.log 2>&1; status=$$?; \
 	  rm -f $(CHECKS)/bad/ir_lane5.vcd; cat $(CHECKS)/bad/ir_lane.log; \

@@ -147,6 +147,7 @@ def main():
     parser.add_argument("--bench", required=True)
     parser.add_argument("--package", required=True, help="the package that the testbench imports")
     parser.add_argument("--test", default="workload")
+    parser.add_argument("--period-ns", type=float, help="clock period of the run, else the bench's own")
     parser.add_argument("--models", required=True)
     parser.add_argument("--simulator", required=True, help="command with {top}, {files} and {seed}")
     parser.add_argument("--seed", type=int, required=True, help="draws the registers' start state")
@@ -180,7 +181,8 @@ def main():
         sys.exit("activity: the simulator command has no {seed}, so every register would start unknown")
     simulator = arguments.simulator.replace("{seed}", str(arguments.seed))
     status, log = simulate(simulator, "activity_tb", files, work, work / f"{arguments.test}.log",
-                           cwd=pathlib.Path.cwd(), plusargs=[f"+test={arguments.test}"])
+                           cwd=pathlib.Path.cwd(), plusargs=[f"+test={arguments.test}"] +
+                           ([f"+period_ns={arguments.period_ns:.3f}"] if arguments.period_ns else []))
     print("\n".join(line for line in log.splitlines() if line.startswith(("FIGURE", "BENCH"))))
     if status != 0 or "BENCH PASS" not in log or not nets_vcd.is_file():
         print("\n".join(log.splitlines()[-20:]))
