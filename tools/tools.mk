@@ -45,3 +45,6 @@ timing_session = laypnr -threads $(LAYOUT_THREADS) -exit -no_splash $(1) > $(2) 
 # the netlist simulator with every register started from a drawn value ({seed} picks the draw), for the IR check's
 # activity
 NETLIST_SIMULATOR_RANDOM_START = poppy sim -nospecify -initreg random:{seed} --threads 4 --top {top} -f {files}
+
+# the simulator on RTL for the project's unit checks, which fill in {top} and {files}
+RTL_SIMULATOR = poppy sim --top {top} -f {files}
