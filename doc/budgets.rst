@@ -256,3 +256,136 @@ vertical partner link of about 110 um, and the longest top-to-lane path is the f
 the west dispatch copy to the east lanes, about 250 um. Hold is checked against an input and output delay of 0 ps at every port.
 
 In ``shift`` every port is held to 40% of the 10 ns period, in and out, and ``scan_en`` is 1 by case analysis.
+
+Port budgets at 1.0 GHz
+-----------------------
+
+The faster grade leaves 1,000 - 30 = 970 ps for each boundary path, 111 ps less, while the cluster's port budgets
+stay the specification's in picoseconds. The release 1.1 lane, timed against its 900 MHz budgets at 1.0 GHz, missed
+on its result, issue and register-file outputs and on its flush and throttle inputs, and the top missed on the
+far ends of the same paths (run 032). The budgets below give each share what the layouts showed it can reach. The
+lane's outputs that end far away in the top (completion events, issued tags, register-file addresses and the scan
+outputs in ``func``) are held to 150 to 170 ps after the clock, which the lane meets with a register beside the pin
+and a strong output buffer, and the top takes the rest. The flush and throttle inputs give the lane the longer
+share, because their logic inside the lane (the kill compare over all entries and the credit count) is deeper than
+the top's broadcast. The 900 MHz budgets above stay in force for the 900 MHz sign-off of the same layout, and every
+1.0 GHz budget is at least as tight once the period is counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - lane ports
+     - launch (ps)
+     - top (ps)
+     - capture (ps)
+     - lane delay (ps)
+   * - dispatch slot register to lane input register
+     - ``disp_*`` in
+     - 60
+     - 340
+     - 570
+     - input 400
+   * - lane credit register to top credit register
+     - ``disp_credit`` out
+     - 670
+     - 270
+     - 30
+     - output 300
+   * - configuration register to lane
+     - ``cfg_*`` in
+     - 60
+     - 140
+     - 770
+     - input 200
+   * - flush register to lane
+     - ``flush_*`` in
+     - 60
+     - 140
+     - 770
+     - input 200
+   * - base reset copy to lane
+     - ``core_rst_n`` in
+     - 60
+     - 240
+     - 670
+     - input 300
+   * - repeater register to lane tag register
+     - ``wake_*`` in
+     - 60
+     - 190
+     - 720
+     - input 250
+   * - issue register to partner tag register
+     - ``issue_*`` out, ``partner_*_issue_*`` in
+     - 150
+     - 250
+     - 570
+     - output 820, input 400
+   * - issue register to repeater and ``cmp_wake_`` registers
+     - ``issue_*`` out
+     - 150
+     - 790
+     - 30
+     - output 820
+   * - issue register to ``rf_raddr`` port
+     - ``rf_raddr*`` out
+     - 170
+     - 190
+     - 610
+     - output 800
+   * - ``rf_rdata`` port to staging register
+     - ``rf_rdata`` in
+     - 445
+     - 155
+     - 370
+     - input 600
+   * - result register to partner staging register
+     - ``res_*`` out, ``partner_*_result`` in
+     - 130
+     - 220
+     - 620
+     - output 840, input 350
+   * - result register to ``res_`` port
+     - ``res_*`` out
+     - 130
+     - 340
+     - 500
+     - output 840
+   * - result register to late-bypass register
+     - ``res_*`` out
+     - 130
+     - 810
+     - 30
+     - output 840
+   * - bypass request register to late-bypass match register
+     - ``bypass_request_*`` out
+     - 240
+     - 700
+     - 30
+     - output 730
+   * - late-bypass return register to staging register
+     - ``bypass_data`` in
+     - 160
+     - 190
+     - 620
+     - input 350
+   * - lane event registers to top completion registers
+     - ``cmp_*`` out
+     - 150
+     - 790
+     - 30
+     - output 820
+   * - chain end to ``scan_out`` port
+     - ``scan_out`` out
+     - 150
+     - 210
+     - 610
+     - output 820
+   * - scan inputs in ``func``
+     - ``scan_in``, ``scan_en``
+     -
+     -
+     -
+     - input 500
+
