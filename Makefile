@@ -247,6 +247,24 @@ check-lane-clock-bad:
 	  [ $$status -ne 0 ] && grep -q "clock ran while the lane is disabled and empty" build/checks/lane_clock.$$mutant.log || exit 1; \
 	done
 
+# The ROB-age functions of the package against the specification's definitions by subtraction, over every pair of
+# indices. The failing twin drops the borrow of the flush compare, as a surviving mutant of the sign-off did.
+.PHONY: check-rob-compare check-rob-compare-bad
+UNIT_CHECKS = build/checks/unit
+rob_compare = mkdir -p $(UNIT_CHECKS)/$(1) && printf '%s\n' $(abspath $(2) tests/unit/rob_compare_tb.sv) > $(UNIT_CHECKS)/$(1)/files.f && \
+    (cd $(UNIT_CHECKS)/$(1) && $(subst {files},files.f,$(subst {top},rob_compare_tb,$(RTL_SIMULATOR))) > run.log 2>&1)
+
+check-rob-compare:
+	@$(call rob_compare,rob,rtl/ieu_pkg.sv); status=$$?; grep "^ROB COMPARE" $(UNIT_CHECKS)/rob/run.log; \
+	  [ $$status -eq 0 ] && grep -q "^ROB COMPARE PASS" $(UNIT_CHECKS)/rob/run.log
+
+check-rob-compare-bad:
+	@mkdir -p $(UNIT_CHECKS)/rob_bad
+	@sed 's/(equal_above & ~rob\[i\] & flush\[i\])/(equal_above \& 1'"'"'b0 \& flush[i])/' rtl/ieu_pkg.sv > $(UNIT_CHECKS)/rob_bad/ieu_pkg.sv
+	@! cmp -s rtl/ieu_pkg.sv $(UNIT_CHECKS)/rob_bad/ieu_pkg.sv || { echo "rob compare: no fault planted"; exit 1; }
+	@$(call rob_compare,rob_bad,$(UNIT_CHECKS)/rob_bad/ieu_pkg.sv); status=$$?; grep "ROB COMPARE" $(UNIT_CHECKS)/rob_bad/run.log; \
+	  [ $$status -ne 0 ] && grep -q "ROB COMPARE FAIL" $(UNIT_CHECKS)/rob_bad/run.log
+
 # the small pictures of the routed layouts that the README shows
 .PHONY: pictures
 pictures:

@@ -5,7 +5,10 @@ The plan was reviewed before any design work by reviewers who had no part in it 
 and the plan. They worked concrete cases through it, recomputed its budgets and reported only faults that they could
 show with a failing case. Findings R1 to R9 come from that review, S1 to S3 from a second reading of the plan, C1 to
 C7 from a reading of the signed-off builds of run 024, their flows and records, and H1 to H4 from a reading of
-release 1.0's hand-off views, clock figures and IR analysis as chip integration would use them.
+release 1.0's hand-off views, clock figures and IR analysis as chip integration would use them. G1 to G5 come from
+a review of the 1.0 GHz speed grade that read only the requirements, the plan and the proposed limits of that grade,
+and V1 to V7 from a review of the RTL changes made for it, which read only the requirements, the specification and
+the changes.
 Every fix is now part of the plan and of :doc:`interface` or :doc:`floorplan`.
 
 Each finding is covered by a run of the testbench (named by its run name), by the floorplan check, or by a placement
@@ -28,9 +31,9 @@ in the README, or is still planned.
        consumer never wakes and the ROB hangs. A load announced one cycle before its consumer's dispatch is lost in
        the same way.
      - high
-     - The op on the dispatch port is compared with the ``cmp_wake_`` tags of the same cycle and a hit is kept in the
-       slot register (Wakeup in :doc:`interface`). The port compare path arrives at about 730 ps of the 1,111 ps cycle
-       at SS.
+     - The op on the dispatch port is compared with the ``cmp_wake_`` tags of the same cycle and a hit sets its
+       ready bit (Wakeup in :doc:`interface`). Since the 1.0 GHz grade the compare is made in the next cycle, from
+       the slot register against a registered copy of those tags (V6).
      - ``wakeup_window``: consumers dispatched from 2 cycles before to 3 cycles after their producer's ``cmp_wake_``
        cycle, for own, partner, other-lane and load producers, with a no-progress watchdog
      - passes
@@ -229,5 +232,121 @@ in the README, or is still planned.
        few pins left unrecorded are loaded at the clock's rate, which no net of the run can pass. A dump without a
        lane must stop the check.
      - ``check-ir``, ``check-ir-bad``, runs 030 and 031
+     - passes
+   * - G1
+     - The first limits of the faster grade scaled every port budget with the period (register-file data in at
+       401 ps). The specification gives the register file's data at 445 ps at SS, and nothing makes it faster in
+       the faster grade, so a path with 40 ps to spare under the scaled budget misses the real interface by 4 ps.
+     - high
+     - The 1.0 GHz limits keep the specification's input and output delays in ps, so every port path loses the full
+       111 ps. Port paths are mended by moving logic and registers, since the clock at port registers may move by
+       30 ps at most.
+     - run 032 (release 1.1 timed at 1.0 GHz by path class), sign-off of ``ieu_1ghz``, ``check-flat-timing`` at
+       1.0 GHz
+     - STATUS_G1
+   * - G2
+     - The lane's own drop of 0.54% at 900 MHz becomes 0.60% at the 1.0 GHz workload, on a share of 0.6% with
+       nothing left for the power that closure adds.
+     - high
+     - The faster grade splits the 2.4% at workload power as 0.7% in the lane and 1.7% above it; the flat limit of 3%
+       at 1.25 times stays.
+     - ``ir`` of ``ieu_lane_1ghz`` and ``ieu_1ghz``, ``check-ir`` at the 1.0 GHz workload with those shares
+     - STATUS_G2
+   * - G3
+     - The power check runs the workload at the configuration's period within 1%, while the testbench was to be
+       locked at 1.111 ns.
+     - checked, no fault
+     - The testbench reads its period from ``+period_ns``, which the sign-off adds from the design file, so the
+       1.0 GHz design files give 1.000 ns to every run and to the power workload.
+     - ``power`` of ``ieu_1ghz`` and ``ieu_lane_1ghz``, whose reports give the workload's period (run 032)
+     - passes
+   * - G4
+     - The top's levels check takes any passing lane run on the same GDS and RTL, and its IR counts each lane at
+       that run's power, so ``ieu_1ghz`` could read the 900 MHz lane run and count 900 MHz lane power (top drop
+       about 1.18% instead of 1.30%).
+     - medium
+     - Each top configuration names its own grade's lane report in its lane macro and states that grade's lane
+       power.
+     - the ``levels`` and ``power`` items of the ``ieu_1ghz`` sign-off report
+     - STATUS_G4
+   * - G5
+     - The plan quoted the lane's worst as +25.8 ps and the top's as the flat +20.6 ps; sign-off gave +37.4 ps and
+       +20.7 ps.
+     - low
+     - Figures corrected: lane near -74 ps, top near -90 ps at 1.0 GHz before any fix.
+     - run 032: lane -73.6 ps, top -90.3 ps, flat -90.4 ps
+     - passes
+   * - V1
+     - None found. The cluster's ports were compared cycle by cycle before and after the changes (the kill of
+       ``cmp_wake_`` tags and of completion events moved behind their registers, the port compare made in the slot
+       stage, flush copies masked with a registered reset, slot valid and configuration load with their reset after
+       the register, two flush copies in each repeater, the ROB compares rewritten).
+     - checked, no fault
+     - none needed
+     - the locked testbench's twelve runs on the new RTL; the reviewer's co-simulation of both RTL versions over
+       1.8 million random cycles with 7,100 resets and 90,000 flushes, and four-state runs, outside the project
+     - passes
+   * - V2
+     - The flush-kill and age functions were rewritten as compares of the low bits. A wrong borrow would kill an
+       older op or spare a younger one in the cycle after a flush; a mutant of the sign-off that drops the borrow
+       survives the testbench.
+     - medium
+     - The functions are held to the specification's definitions by subtraction over all 262,144 pairs.
+     - ``make check-rob-compare``, with ``check-rob-compare-bad`` failing on the dropped borrow
+     - passes
+   * - V3
+     - The specification gave the top's flop count and chain length of release 1.1, 2,834 flops in chains of 236
+       or 237; the changes add flops.
+     - low
+     - Figures updated from the build.
+     - ``check-scan-shift`` through every chain of the routed top
+     - passes
+   * - V4
+     - "Both copies hold the same values" came to refer to the two flush copies of a repeater instead of the two
+       repeaters.
+     - low
+     - Sentence corrected.
+     - none (text)
+     - passes
+   * - V5
+     - The configuration packet stage also applies its reset after the register, which the specification did not
+       say.
+     - low
+     - Said under Dispatch pipeline and Reset.
+     - none (text)
+     - passes
+   * - V6
+     - None found in the port compare made in C0+1 and the completion kill made at the registers' output. A flush in
+       C0-1 that kills a producer's tag still keeps its consumer from waking, because the registered copy holds the
+       masked valid bits of C0.
+     - checked, no fault
+     - none needed
+     - the locked testbench on the new RTL; the reviewer's formal proof of the dispatch module against its frozen
+       version and co-simulation of 2.8 million cycles, outside the project
+     - passes
+   * - V7
+     - The registered copy of the repeater outputs in each dispatch copy, 90 flops, is clocked in every cycle,
+       while every other register group on this path is clock-gated.
+     - low
+     - Not changed for release 2.0; a gate enabled by any slot load would serve, since the copy is read only in the
+       cycle after a load. Listed as a weakness in the README.
+     - none
+     - open
+   * - V8
+     - With only the ``cmp_wake_`` kill moved, the compare lands on a register-to-port path that already missed
+       1.0 GHz by 44.2 ps with no logic, while the port side keeps the hold cells and the broadcast that made most
+       of its delay; the worst slack of the top gains under 4 ps.
+     - medium
+     - The ``cmp_wake_``, redirect and completion registers are held at the north end of their spine under their
+       pins, and hold padding for port paths is kept off the ports' nets. The other port classes were mended by the
+       further changes of V1 and V6.
+     - the ``cmp_wake_`` output classes and the port classes in run 034 and in the sign-off of ``ieu_1ghz``
+     - STATUS_V8
+   * - V9
+     - The specification said the compare took the whole cycle, where the compare was 75 ps of a path that took it,
+       and gave the 360 ps of the faster grade without naming the grade.
+     - low
+     - Reworded with the grade named.
+     - none (text)
      - passes
 

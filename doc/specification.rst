@@ -136,32 +136,46 @@ Top
 Dispatch pipeline
 ~~~~~~~~~~~~~~~~~
 
-Each slot register holds one op on its way to its lane. The sources of an op on the dispatch port are compared with
-the ten repeater outputs of the same cycle, and the slot register compares its op with the repeater outputs of the
-next cycle. A hit sets the ready bit that goes to the lane. In the cycle after a flush both compares ignore the
-repeater tags that the flush kills, using the repeaters' registered ROB indices, so the mask stays off the path from
-the dispatch pins. The west copy decodes the configuration packets of slot 0, and each spine keeps its own copy of
-the lane enables and the throttle value. Each slot also has a credit register between the lane and the
-``disp_credit`` port, and a set of completion registers between the lane and the ``cmp_`` ports.
+Each slot register holds one op on its way to its lane. Its valid bit takes reset from the port, as :doc:`interface`
+requires. The reset is registered beside the slot registers and applied at their output, for the same reason as for
+the flush copies, and so is the load bit of the configuration packet stage. The sources of an op on the dispatch port (C0) must be compared with the ten repeater outputs of
+the same cycle, and with those of C0+1. Both compares are made in C0+1 from the slot register: the first against a
+copy of the repeater outputs registered at the end of C0, the second against the repeater outputs themselves. A hit
+in either sets the ready bit that goes to the lane. At 1.0 GHz the first compare did not fit behind the dispatch
+pins' 500 ps in C0 (run 032), and the lane reads the ready bits only with the slot's valid bit. In the cycle after a
+flush both compares ignore the repeater tags that the flush kills, using the repeaters' registered ROB indices. The
+west copy decodes the configuration packets of slot 0, and each spine keeps its own copy of the lane enables and the
+throttle value. Each slot also has a credit register between the lane and the ``disp_credit`` port, and a set of
+completion registers between the lane and the ``cmp_`` ports. A completion event of S+5 is killed by a flush of
+S+4. The registers load the event unkilled, and the kill is applied at their output in S+6 against a second copy of
+that flush, since the events arrive late from the lanes and the registers stand at the north pins.
 
 The flush packet is decoded at the port. Each lane, each repeater, the redirect pick and each dispatch copy load a
 flush register of their own from that decode in the flush cycle, so that every copy can be placed beside the logic
 that it kills. A single copy in the west spine left the flush index 17 buffers deep to the west lanes at the first
-placement.
+placement. The decode leaves reset out. Each copy registers ``core_rst_n`` beside itself in the flush cycle and is
+masked with that register in F+1, which gives the same flush as a decode that includes reset, while the reset pin,
+a spine's length away at the south edge, only has to reach a register.
 
 Tag repeaters
 ~~~~~~~~~~~~~
 
 Each repeater registers the issued tags of all eight lanes (valid, tag and ROB index) and both load announcements,
-and drives the ``wake_`` inputs of the four lanes of its spine. Both copies hold the same values. The broadcast takes
-two register stages. In S+1 an issued tag travels only to the two repeaters, and in S+2 each repeater drives the four
+and drives the ``wake_`` inputs of the four lanes of its spine. The two repeaters hold the same values. Each keeps
+two flush copies, one for the lanes' tags and one for the load announcements, so that the kill of an announcement can
+be computed near the east pins. The broadcast takes two register stages. In S+1 an issued tag travels only to the two repeaters, and in S+2 each repeater drives the four
 lanes of its spine, which register the tag at their input. A repeater kills tags in the cycle after a flush only, at
 its register input. The killed tags that it still shows in that cycle reach no op dispatched after the flush, because
 the dispatch compares mask them and the lanes hold no op dispatched in the flush cycle.
 
-``cmp_wake_`` is driven by a third register set at the north edge, which loads the same tags and announcements and
-kills them in the flush cycle itself against the decode at the port, so the port is free of killed tags from the
-next cycle as :doc:`interface` requires, and no logic stands between the registers and the pins.
+``cmp_wake_`` is driven by a third register set at the north edge, which loads the same tags, announcements and ROB
+indices and kills at its input in the cycle after a flush, as the repeaters do. A tag that enters in the flush cycle
+itself is killed at the register output in the next cycle, by a compare of its registered ROB index with the set's
+own flush register, which holds the flush of the port. The port is thus free of killed tags from the cycle after the
+flush, as :doc:`interface` requires. The compare stands after the registers because at their input it sat behind
+the dispatch pins' 500 ps and the flush index's broadcast, a path that missed 1.0 GHz by 90 ps (run 032). The
+registers stand under their pins, and their outputs have 360 ps to the pins at 1.0 GHz (the period less the 610 ps
+budget and the uncertainty).
 
 Late bypass
 ~~~~~~~~~~~
@@ -195,11 +209,11 @@ end of the cycle.
    * - C0
      - port
      -
-     - port wakeup compare, slot register written
+     - slot register and the copy of the repeater outputs written
    * - C0+1
      - slot
      -
-     - slot-register wakeup compare, lane input register written
+     - port and slot-register wakeup compares, lane input register written
    * - C0+2
      - input
      - input-register wakeup compare, queue entry written
@@ -394,7 +408,8 @@ The slot registers and the scan ports sit at the top of each spine, the repeater
 copies at the foot. The load ports enter on the east edge where the base and the row channel meet it, because the
 lanes block the rest of that edge from M1 to M6. Lane pins are ordered by data flow along the spine edge: dispatch,
 configuration, flush and wakeup pins toward the lane's north end, completion pins next, and register-file, result,
-partner and bypass pins toward its south end. The clock pin sits at the same point of every lane.
+partner and bypass pins toward its south end. The register-file address goes last, at the south end, because it
+crosses the lower half of the cluster to the south pins. The clock pin sits at the same point of every lane.
 
 The vertical partner wires are counted in the spine width. If the first placement shows a spine over-full, the lower
 row is mirrored about the horizontal axis so that vertical partners meet at the row channel.
@@ -432,7 +447,7 @@ same port in the shift mode only. There is no asynchronous clock and no clock-do
      - timed at
    * - ``func``
      - ``core_clk``
-     - 1.111 ns (900 MHz)
+     - 1.111 ns (900 MHz grade), 1.000 ns (1.0 GHz grade)
      - setup at SS (0.63 V, 100 C), hold at SS and FF
    * - ``shift``
      - ``scan_clk``
@@ -441,6 +456,14 @@ same port in the shift mode only. There is no asynchronous clock and no clock-do
 
 The clock uncertainty is 30 ps for setup and 10 ps for hold, and a 5% derate is applied early and late as the
 specification's on-chip variation.
+
+The cluster is sold in two speed grades, binned by test from one silicon, so both grades are one RTL, one netlist
+and one layout. The layout is closed at 1.0 GHz and signed off at both periods. The input and output delays at the
+cluster's ports are the specification's in picoseconds in both grades, because the register file, rename and the
+load-store unit do not get faster with the cluster, so every port path and every register-to-register path has
+111 ps less at 1.0 GHz. The shift mode is the same in both grades. Dynamic power grows with the clock, and the
+static drop of each level is held to 0.7% in the lane and 1.7% in the top at the 1.0 GHz workload, against 0.6% and
+1.8% at 900 MHz, within the same 3% at 1.25 times the workload (:doc:`ir`).
 
 ``core_clk`` enters at the centre of the south edge. The root buffer sits in the base, and a trunk runs along the base
 to the foot of each spine and up the spine. Each lane's clock pin is tapped from the spine trunk at equal length. The
@@ -457,8 +480,10 @@ Reset
 -----
 
 ``core_rst_n`` is synchronous and active low, and enters at the centre of the south edge beside the clock. It
-reaches three groups of registers. The slot registers at the top of each spine and the repeaters take it straight
-from the port, so that wire crosses the height of the cluster within one cycle. A copy registered in the base drives
+reaches three groups of registers. The slot registers at the top of each spine, the repeaters and the flush copies
+take it straight from the port, so that wire crosses the height of the cluster within one cycle. The slot registers,
+the configuration packet stage and the flush copies register it beside themselves and apply it at their outputs
+(Dispatch pipeline). A copy registered in the base drives
 the lanes' reset pins and the rest of the top. A second copy registered inside each lane resets the rest of the lane.
 The order in which these copies release, and what reset does, are given under Reset in :doc:`interface`.
 
@@ -478,7 +503,8 @@ by location after the first global placement. ``scan_en`` is distributed by a bu
 The chain counts follow from the flop estimate below. The lane's chain ports are fixed before ``IQ_DEPTH`` is set, so
 the lane count must hold at 32 entries, where 13 chains are the minimum. Sixteen chains keep every chain about 20%
 below the limit there, as room for the error of the estimate. The synthesized design has 3,695 flops in a lane, which
-the flow stitches into 16 chains of 230 or 231, and 2,834 in the top, 12 chains of 236 or 237.
+the flow stitches into 16 chains of 230 or 231, and 3,176 in the top, 12 chains of 264 or 265. The top had 2,834
+until the changes for the 1.0 GHz grade added copies of the flush, the reset, the wakeup tags and the ROB indices.
 
 .. list-table::
    :header-rows: 1

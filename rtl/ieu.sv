@@ -146,8 +146,10 @@ module ieu
   end
 
   // Every unit that takes the flush in F+1 registers its own copy from this decode, so that each copy can be placed
-  // at its users. Reset is part of the decode, which clears the copies during reset.
-  assign port_flush_valid = disp_valid[0] & (disp_opcode[OPCODE_BITS-1:0] == OPCODE_FLUSH) & core_rst_n;
+  // at its users. Each copy also registers the reset of the flush cycle and masks itself with it in F+1, which
+  // keeps the reset port, at the south edge, off the decode. The copies' flush indices load every cycle and are
+  // read only with their valid bits, which keeps the decode off the index paths.
+  assign port_flush_valid = disp_valid[0] & (disp_opcode[OPCODE_BITS-1:0] == OPCODE_FLUSH);
   assign port_flush_rob = disp_rob[ROB_BITS-1:0];
 
   // dispatch, the west copy holds the configuration packet stage
@@ -343,6 +345,7 @@ module ieu
   // redirect pick
   ieu_redirect_pick u_redirect_pick (
     .clk(core_clk),
+    .port_rst_n(core_rst_n),
     .rst_n(base_rst_n),
     .event_valid(lane_cmp_valid),
     .event_rob(lane_cmp_rob),
@@ -379,19 +382,19 @@ module ieu
   // flush copies, one for each lane
   for (genvar l = 0; l < LANES; l++) begin : g_lane_flush
     logic                valid_q;
+    logic                rst_q;
     logic [ROB_BITS-1:0] rob_q;
 
     always_ff @(posedge core_clk) begin
       valid_q <= port_flush_valid;
+      rst_q <= core_rst_n;
     end
 
     always_ff @(posedge core_clk) begin
-      if (port_flush_valid) begin
-        rob_q <= port_flush_rob;
-      end
+      rob_q <= port_flush_rob;
     end
 
-    assign lane_flush_valid[l] = valid_q;
+    assign lane_flush_valid[l] = valid_q & rst_q;
     assign lane_flush_rob[l] = rob_q;
   end
 

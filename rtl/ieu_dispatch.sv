@@ -83,11 +83,22 @@ module ieu_dispatch
   logic [SLOTS-1:0]                  src1_ready_q;
   logic [SLOTS-1:0]                  src2_ready_q;
   logic [SLOTS-1:0]                  cmp_kill;
-  logic                              wake_flush_valid_q;
+  logic [SLOTS-1:0]                  slot_load_q;
+  logic                              slot_rst_q;
+  logic                              wake_flush_raw_q;
+  logic                              wake_flush_rst_q;
+  logic                              wake_flush_valid;
   logic [ROB_BITS-1:0]               wake_flush_rob_q;
   logic [TAGS-1:0]                   wake_live;
-  logic                              cmp_flush_valid_q;
+  logic [TAGS-1:0]                   port_wake_live_q;
+  logic [TAGS-1:0][TAG_BITS-1:0]     port_wake_tag_q;
+  logic                              cmp_flush_raw_q;
+  logic                              cmp_flush_rst_q;
+  logic                              cmp_flush_valid;
   logic [ROB_BITS-1:0]               cmp_flush_rob_q;
+  logic [SLOTS-1:0]                  cmp_valid_q;
+  logic                              cmp_kill_valid_q;
+  logic [ROB_BITS-1:0]               cmp_kill_rob_q;
 
   function automatic logic tag_seen(
     input logic [TAGS-1:0]               valid,
@@ -113,39 +124,50 @@ module ieu_dispatch
 
   assign slot_load = disp_valid & ~is_packet;
 
-  // own flush copies, F+1
+  // own flush copies, F+1, each masked with the reset of the flush cycle
   always_ff @(posedge clk) begin
-    wake_flush_valid_q <= port_flush_valid;
-    cmp_flush_valid_q <= port_flush_valid;
+    wake_flush_raw_q <= port_flush_valid;
+    wake_flush_rst_q <= port_rst_n;
+    cmp_flush_raw_q <= port_flush_valid;
+    cmp_flush_rst_q <= port_rst_n;
   end
 
+  assign wake_flush_valid = wake_flush_raw_q & wake_flush_rst_q;
+  assign cmp_flush_valid = cmp_flush_raw_q & cmp_flush_rst_q;
+
+  // The flush indices load every cycle, so that the packet decode stays off their path; they are read only with
+  // their valid bits.
   always_ff @(posedge clk) begin
-    if (port_flush_valid) begin
-      wake_flush_rob_q <= port_flush_rob;
-      cmp_flush_rob_q <= port_flush_rob;
-    end
+    wake_flush_rob_q <= port_flush_rob;
+    cmp_flush_rob_q <= port_flush_rob;
   end
 
   // Repeater outputs in F+1 still carry tags killed by the flush of F, which rename may already reuse. They are
   // masked here with registered values only, to keep the mask off the port arrival.
   for (genvar t = 0; t < TAGS; t++) begin : g_wake_live
-    assign wake_live[t] = wake_valid[t] & ~(wake_flush_valid_q & rob_killed(wake_rob[t], wake_flush_rob_q));
+    assign wake_live[t] = wake_valid[t] & ~(wake_flush_valid & flush_kills(wake_rob[t], wake_flush_rob_q));
   end
 
-  // port compare against this cycle's repeater outputs
-  for (genvar s = 0; s < SLOTS; s++) begin : g_port_compare
-    assign port_hit1[s] = tag_seen(wake_live, wake_tag, disp_src1_tag[s]);
-    assign port_hit2[s] = tag_seen(wake_live, wake_tag, disp_src2_tag[s]);
-  end
-
-  // slot registers
+  // The port compare of C0 is made in C0+1, between the slot register and a copy of the repeater outputs of C0,
+  // which keeps the compare off the dispatch pins' paths. An op that stays in a slot register is never read.
   always_ff @(posedge clk) begin
-    if (!port_rst_n) begin
-      slot_valid <= '0;
-    end else begin
-      slot_valid <= slot_load;
-    end
+    port_wake_live_q <= wake_live;
+    port_wake_tag_q <= wake_tag;
   end
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_port_compare
+    assign port_hit1[s] = tag_seen(port_wake_live_q, port_wake_tag_q, slot_src1_tag[s]);
+    assign port_hit2[s] = tag_seen(port_wake_live_q, port_wake_tag_q, slot_src2_tag[s]);
+  end
+
+  // Slot valid bits, which take reset from the port. The reset is registered beside them and applied at their
+  // output, because the reset pin stands at the south edge, a spine's length from the slot registers.
+  always_ff @(posedge clk) begin
+    slot_load_q <= slot_load;
+    slot_rst_q <= port_rst_n;
+  end
+
+  assign slot_valid = slot_load_q & {SLOTS{slot_rst_q}};
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     logic                   gated_clk;
@@ -171,8 +193,8 @@ module ieu_dispatch
       imm_q <= disp_imm[s];
       src1_tag_q <= disp_src1_tag[s];
       src2_tag_q <= disp_src2_tag[s];
-      ready1_q <= disp_src1_ready[s] | port_hit1[s];
-      ready2_q <= disp_src2_ready[s] | port_hit2[s];
+      ready1_q <= disp_src1_ready[s];
+      ready2_q <= disp_src2_ready[s];
       dst_valid_q <= disp_dst_valid[s];
       dst_tag_q <= disp_dst_tag[s];
       rob_q <= disp_rob[s];
@@ -195,8 +217,8 @@ module ieu_dispatch
     assign slot_hit2[s] = tag_seen(wake_live, wake_tag, slot_src2_tag[s]);
   end
 
-  assign slot_src1_ready = src1_ready_q | slot_hit1;
-  assign slot_src2_ready = src2_ready_q | slot_hit2;
+  assign slot_src1_ready = src1_ready_q | port_hit1 | slot_hit1;
+  assign slot_src2_ready = src2_ready_q | port_hit2 | slot_hit2;
 
   // credit return
   always_ff @(posedge clk) begin
@@ -207,18 +229,27 @@ module ieu_dispatch
     end
   end
 
-  // completion registers
-  for (genvar s = 0; s < SLOTS; s++) begin : g_cmp_kill
-    assign cmp_kill[s] = cmp_flush_valid_q & rob_killed(lane_cmp_rob[s], cmp_flush_rob_q);
+  // Completion registers. An event of S+5 is killed by a flush of S+4, and the kill is applied at the registers'
+  // output in S+6 against a second copy of that flush, because the lanes' events arrive late and the registers
+  // stand at the north pins.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cmp_valid_q <= '0;
+    end else begin
+      cmp_valid_q <= lane_cmp_valid;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cmp_valid <= '0;
-    end else begin
-      cmp_valid <= lane_cmp_valid & ~cmp_kill;
-    end
+    cmp_kill_valid_q <= cmp_flush_valid;
+    cmp_kill_rob_q <= cmp_flush_rob_q;
   end
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_cmp_kill
+    assign cmp_kill[s] = cmp_kill_valid_q & flush_kills(cmp_rob[s], cmp_kill_rob_q);
+  end
+
+  assign cmp_valid = cmp_valid_q & ~cmp_kill;
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_cmp
     logic                gated_clk;
@@ -254,16 +285,18 @@ module ieu_dispatch
   // configuration packet stage
   if (PACKET_DECODE) begin : g_packet
     logic config_packet;
+    logic config_packet_q;
+    logic config_rst_q;
 
     assign config_packet = disp_valid[0] & (disp_opcode[0] == OPCODE_CONFIG);
 
+    // reset applied after the register, as for the slots
     always_ff @(posedge clk) begin
-      if (!port_rst_n) begin
-        packet_config_load <= 1'b0;
-      end else begin
-        packet_config_load <= config_packet;
-      end
+      config_packet_q <= config_packet;
+      config_rst_q <= port_rst_n;
     end
+
+    assign packet_config_load = config_packet_q & config_rst_q;
 
     always_ff @(posedge clk) begin
       if (config_packet) begin

@@ -30,11 +30,34 @@ package ieu_pkg;
     return (distance != '0) && (distance <= 9'd256);
   endfunction
 
-  // a is older than b when (b - a) mod 512 lies in 1 to 255
+  // Same result as rob_killed, written as a magnitude compare of the low bits. Synthesis otherwise builds a ripple
+  // subtractor, which the top's flush masks cannot afford behind the late load and lane ports.
+  function automatic logic flush_kills(input logic [ROB_BITS-1:0] rob, input logic [ROB_BITS-1:0] flush);
+    logic below;
+    logic equal_above;
+    below = 1'b0;
+    equal_above = 1'b1;
+    for (int i = ROB_BITS - 2; i >= 0; i--) begin
+      below = below | (equal_above & ~rob[i] & flush[i]);
+      equal_above = equal_above & (rob[i] == flush[i]);
+    end
+    return equal_above ? (rob[ROB_BITS-1] != flush[ROB_BITS-1]) : (rob[ROB_BITS-1] == (flush[ROB_BITS-1] ^ below));
+  endfunction
+
+  // a is older than b when (b - a) mod 512 lies in 1 to 255. Written as a compare of the low bits and the wrap
+  // bits, since the redirect pick's pairs sit behind the lanes' late completion events.
   function automatic logic rob_older(input logic [ROB_BITS-1:0] a, input logic [ROB_BITS-1:0] b);
-    logic [ROB_BITS-1:0] distance;
-    distance = b - a;
-    return (distance != '0) && (distance <= 9'd255);
+    logic [ROB_BITS-2:0] a_low;
+    logic [ROB_BITS-2:0] b_low;
+    a_low = a[ROB_BITS-2:0];
+    b_low = b[ROB_BITS-2:0];
+    if (b_low > a_low) begin
+      return a[ROB_BITS-1] == b[ROB_BITS-1];
+    end
+    if (b_low < a_low) begin
+      return a[ROB_BITS-1] != b[ROB_BITS-1];
+    end
+    return 1'b0;
   endfunction
 
 endpackage

@@ -2,6 +2,7 @@ module ieu_redirect_pick
   import ieu_pkg::*;
 (
   input  logic                            clk,
+  input  logic                            port_rst_n,
   input  logic                            rst_n,
 
   // lane events, S+5
@@ -22,7 +23,9 @@ module ieu_redirect_pick
 
   localparam int PAIRS = LANES * (LANES - 1) / 2;
 
-  logic                        flush_valid_q;
+  logic                        flush_raw_q;
+  logic                        flush_rst_q;
+  logic                        flush_valid;
   logic [ROB_BITS-1:0]         flush_rob_q;
   logic [LANES-1:0]            candidate;
   logic [PAIRS-1:0]            upper_older;
@@ -41,22 +44,23 @@ module ieu_redirect_pick
     return lower * LANES - lower * (lower + 1) / 2 + upper - lower - 1;
   endfunction
 
-  // own flush copy, F+1
+  // own flush copy, F+1, masked with the reset of the flush cycle
   always_ff @(posedge clk) begin
-    flush_valid_q <= port_flush_valid;
+    flush_raw_q <= port_flush_valid;
+    flush_rst_q <= port_rst_n;
   end
 
+  assign flush_valid = flush_raw_q & flush_rst_q;
+
   always_ff @(posedge clk) begin
-    if (port_flush_valid) begin
-      flush_rob_q <= port_flush_rob;
-    end
+    flush_rob_q <= port_flush_rob;
   end
 
   // candidates, less those the flush kills
   for (genvar i = 0; i < LANES; i++) begin : g_candidate
     assign candidate[i] = event_valid[i]
                         & event_mispredict[i]
-                        & ~(flush_valid_q & rob_killed(event_rob[i], flush_rob_q));
+                        & ~(flush_valid & flush_kills(event_rob[i], flush_rob_q));
   end
 
   // One age compare per pair, all in parallel. The lower lane wins a pair unless the other is strictly older, which
@@ -85,7 +89,7 @@ module ieu_redirect_pick
     assign older_than_record[i] = rob_older(event_rob[i], record_rob_q);
   end
 
-  assign record_flushed = flush_valid_q & ((record_rob_q == flush_rob_q) | rob_killed(record_rob_q, flush_rob_q));
+  assign record_flushed = flush_valid & ((record_rob_q == flush_rob_q) | flush_kills(record_rob_q, flush_rob_q));
   assign record_kept = record_valid_q & ~record_flushed;
   assign send = |(oldest & (older_than_record | {LANES{~record_kept}}));
 

@@ -29,41 +29,35 @@ module ieu_tag_repeater
 );
 
   localparam int TAGS = LANES + LOAD_PORTS;
+  localparam int GROUPS = 2;
 
-  logic                          flush_valid_q;
-  logic [ROB_BITS-1:0]           flush_rob_q;
-  logic [TAGS-1:0]               in_valid;
-  logic [TAGS-1:0][TAG_BITS-1:0] in_tag;
-  logic [TAGS-1:0][ROB_BITS-1:0] in_rob;
-  logic [TAGS-1:0]               registered_kill;
-  logic [TAGS-1:0]               in_kill;
-  logic [TAGS-1:0]               valid_q;
-  logic [TAGS-1:0][TAG_BITS-1:0] tag_q;
-  logic [TAGS-1:0][ROB_BITS-1:0] rob_q;
+  logic [GROUPS-1:0]               flush_live;
+  logic [GROUPS-1:0][ROB_BITS-1:0] flush_rob_q;
+  logic [TAGS-1:0]                 in_valid;
+  logic [TAGS-1:0][TAG_BITS-1:0]   in_tag;
+  logic [TAGS-1:0][ROB_BITS-1:0]   in_rob;
+  logic [TAGS-1:0]                 registered_kill;
+  logic [TAGS-1:0]                 valid_q;
+  logic [TAGS-1:0][TAG_BITS-1:0]   tag_q;
+  logic [TAGS-1:0][ROB_BITS-1:0]   rob_q;
 
-  // Same result as rob_killed, written as a magnitude compare of the low bits. Synthesis otherwise builds a ripple
-  // subtractor here, behind the late load and dispatch ports.
-  function automatic logic flush_kills(input logic [ROB_BITS-1:0] rob, input logic [ROB_BITS-1:0] flush);
-    logic below;
-    logic equal_above;
-    below = 1'b0;
-    equal_above = 1'b1;
-    for (int i = ROB_BITS - 2; i >= 0; i--) begin
-      below = below | (equal_above & ~rob[i] & flush[i]);
-      equal_above = equal_above & (rob[i] == flush[i]);
+  // Own flush copies, F+1, one for the lanes' tags and one for the load announcements, so that each can stand
+  // beside the tags that it kills. The port's decode leaves reset out, and each copy applies the reset of the
+  // flush cycle from a register of its own.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_flush
+    logic raw_q;
+    logic rst_q;
+
+    always_ff @(posedge clk) begin
+      raw_q <= port_flush_valid;
+      rst_q <= rst_n;
     end
-    return equal_above ? (rob[ROB_BITS-1] != flush[ROB_BITS-1]) : (rob[ROB_BITS-1] == (flush[ROB_BITS-1] ^ below));
-  endfunction
 
-  // own flush copy, F+1
-  always_ff @(posedge clk) begin
-    flush_valid_q <= port_flush_valid;
-  end
-
-  always_ff @(posedge clk) begin
-    if (port_flush_valid) begin
-      flush_rob_q <= port_flush_rob;
+    always_ff @(posedge clk) begin
+      flush_rob_q[g] <= port_flush_rob;
     end
+
+    assign flush_live[g] = raw_q & rst_q;
   end
 
   assign in_valid = {load_valid, issue_valid};
@@ -72,24 +66,16 @@ module ieu_tag_repeater
 
   // kill in F+1 with the registered flush
   for (genvar i = 0; i < TAGS; i++) begin : g_registered_kill
-    assign registered_kill[i] = flush_valid_q & flush_kills(in_rob[i], flush_rob_q);
-  end
+    localparam int GROUP = i < LANES ? 0 : 1;
 
-  // Without the port kill the outputs of F+1 still carry tags killed by the flush of F, and their users must mask
-  // them in F+1. Only the cmp_wake_ copy, which sits at the north pins, kills against the port.
-  if (PORT_KILL) begin : g_port_kill
-    for (genvar i = 0; i < TAGS; i++) begin : g_tag
-      assign in_kill[i] = registered_kill[i] | (port_flush_valid & flush_kills(in_rob[i], port_flush_rob));
-    end
-  end else begin : g_no_port_kill
-    assign in_kill = registered_kill;
+    assign registered_kill[i] = flush_live[GROUP] & flush_kills(in_rob[i], flush_rob_q[GROUP]);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_q <= '0;
     end else begin
-      valid_q <= in_valid & ~in_kill;
+      valid_q <= in_valid & ~registered_kill;
     end
   end
 
@@ -111,7 +97,7 @@ module ieu_tag_repeater
 
     assign tag_q[i] = entry_tag_q;
 
-    if (ROB_OUTPUT) begin : g_rob
+    if (ROB_OUTPUT || PORT_KILL) begin : g_rob
       logic [ROB_BITS-1:0] entry_rob_q;
 
       always_ff @(posedge gated_clk) begin
@@ -124,8 +110,21 @@ module ieu_tag_repeater
     end
   end
 
-  assign wake_valid = valid_q;
+  // Without the port kill the outputs of F+1 still carry tags killed by the flush of F, and their users must mask
+  // them in F+1. The cmp_wake_ copy masks them at its output with its own flush register, which holds the port's
+  // flush of F, so the port is free of them from F+1 on. The compare stands after the registers to keep it off the
+  // dispatch pins' paths.
+  if (PORT_KILL) begin : g_port_kill
+    for (genvar i = 0; i < TAGS; i++) begin : g_tag
+      localparam int GROUP = i < LANES ? 0 : 1;
+
+      assign wake_valid[i] = valid_q[i] & ~(flush_live[GROUP] & flush_kills(rob_q[i], flush_rob_q[GROUP]));
+    end
+  end else begin : g_no_port_kill
+    assign wake_valid = valid_q;
+  end
+
   assign wake_tag = tag_q;
-  assign wake_rob = rob_q;
+  assign wake_rob = ROB_OUTPUT ? rob_q : '0;
 
 endmodule
