@@ -339,9 +339,14 @@ Placement
 ---------
 
 The top's cells fill about 12% of their rows before repair. Global placement aims at a density of 35%, which keeps
-each unit near the lane pins it serves and spreads the late-bypass copies along the base. A first pass without
-timing places the flops for the scan chains. The top's 2,834 flops are stitched by place into its 12 chains
-(ports 128 to 139), 236 or 237 flops each, and ``scan_en`` gets a buffer tree of 136 buffers that also reaches the
+each unit near the lane pins it serves and spreads the late-bypass copies along the base. The registers that drive
+north-edge ports from inputs with time to spare (the ``cmp_wake_`` sets with their flush copies, the redirect
+register and the completion registers) are held in a region 24 um tall at the north end of their spine. Left free,
+the placer put the lanes' ``cmp_wake_`` set in the east spine, 160 um from its pins (run 034). A first pass without
+timing places the flops for the scan chains. The top's flops are stitched by place into its 12 chains (ports 128
+to 139). Each chain takes a vertical strip of the flops, runs down its west half and back up its east half, so that
+both of its ends lie at the north edge beside its ports, which are timed in ``func`` too. Chains cut in horizontal
+bands left a chain end in the base, 270 um from its port. ``scan_en`` gets a buffer tree that also reaches the
 lanes. Timing-driven placement and repair at the slow corner follow. Placement estimates take M4 and M5 for wire
 resistance and capacitance, since the top's nets are long and run mostly on M4 to M7.
 

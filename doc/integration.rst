@@ -5,6 +5,41 @@ The cluster ``ieu`` is delivered as one hard block, placed once per core. It con
 top's logic, its own power grid from M1 to M9 with the bump landings, and its scan chains. Its port behaviour is
 defined in :doc:`interface` and its structure in :doc:`specification`.
 
+Speed grades
+------------
+
+The cluster comes in two speed grades from one layout: 900 MHz, the specification's grade, and 1.0 GHz. Both grades
+use the same GDS, LEF, netlist, SPEF and timing models. Only the clock period in the constraints differs, and the
+port budgets are the same figures in picoseconds in both. Integration sets the grade's period on ``core_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 900 MHz grade
+     - 1.0 GHz grade
+   * - ``core_clk`` period, hand-off constraints
+     - 1.111 ns, ``ieu_func.sdc``
+     - 1.000 ns, ``ieu_1ghz_func.sdc``
+   * - port budgets, drivers, loads, uncertainty, derates
+     - the specification's
+     - the same
+   * - shift mode
+     - 10 ns, ``ieu_shift.sdc``
+     - the same file
+   * - lane constraints, for a reader of the lane views
+     - ``ieu_lane_func.sdc``
+     - ``ieu_lane_1ghz_func.sdc``, with the lane budgets of the faster grade
+   * - sign-off configurations
+     - ``signoff/ieu.toml``, ``signoff/ieu_lane.toml``
+     - ``signoff/ieu_1ghz.toml``, ``signoff/ieu_lane_1ghz.toml``
+   * - static drop shares at workload power, lane and top
+     - 0.6% and 1.8%
+     - 0.7% and 1.7%
+
+The figures that differ between the grades are the slack, the workload's power and the static drop, which grow with
+the clock. The README gives both grades' figures from the release run.
+
 Hand-off views
 --------------
 
@@ -45,8 +80,8 @@ committed.
      - OpenROAD's extraction of the routed DEF with each cut's resistance (``flow/common/extract.tcl``). The kit's
        extraction rules have one corner, so each corner's name links to the same file.
    * - SDC
-     - ``ieu_func.sdc``, ``ieu_shift.sdc``
-     - ``ieu_lane_func.sdc``, ``ieu_lane_shift.sdc``
+     - ``ieu_func.sdc``, ``ieu_1ghz_func.sdc``, ``ieu_shift.sdc``
+     - ``ieu_lane_func.sdc``, ``ieu_lane_1ghz_func.sdc``, ``ieu_lane_shift.sdc``
      - the constraints of the level, with the reference of the port budgets changed (`Constraints`_)
    * - scan chains
      - ``ieu.chains.txt``

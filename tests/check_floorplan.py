@@ -14,10 +14,11 @@ PIN_ORDER = [
     ("wake", r"wake_"),
     ("test", r"scan_"),
     ("completion", r"cmp_"),
-    ("register file", r"rf_"),
+    ("register-file data", r"rf_rdata"),
     ("result", r"res_"),
     ("partner", r"(issue_|partner_)"),
     ("bypass", r"bypass_"),
+    ("register-file address", r"rf_raddr"),
 ]
 PASS_THROUGH = {"BUF": ("A", "Y"), "HB": ("A", "Y"), "INV": ("A", "Y")}
 

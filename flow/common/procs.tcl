@@ -157,3 +157,46 @@ proc report_stage {prefix} {
     report_design_area > $prefix.area.rpt
     report_vt_share $prefix.vt.rpt
 }
+
+# Hold repair with its padding kept off the nets that carry input ports to their loads. Left to itself, the repair
+# put a hold cell on disp_rob's net right behind its port buffer, for the registers beside the pin, and so 40 to 58 ps
+# on the flush broadcast to the east lanes (run 034). Each input port path short of hold gets a delay cell at its
+# register or lane pin first, and the port's buffer tree is held while the repair adds what else is needed.
+proc repair_port_hold {margin cell} {
+    set padded 0
+    foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $margin] {
+        set start [get_full_name [get_property $path startpoint]]
+        if {![llength [get_ports -quiet $start]]} continue
+        set end [get_property $path endpoint]
+        insert_buffer -buffer_cell $cell -load_pins [list $end] -buffer_name port_hold_$padded \
+            -net_name port_hold_net_$padded
+        incr padded
+    }
+
+    set block [ord::get_db_block]
+    set trunk {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {core_clk scan_en}} continue
+        set nets [list [$bterm getNet]]
+        while {[llength $nets]} {
+            set nets [lassign $nets net]
+            if {$net eq "NULL" || [dict exists $trunk [$net getName]]} continue
+            dict set trunk [$net getName] 1
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)x} [[$inst getMaster] getName]]} continue
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    set held {}
+    foreach name [dict keys $trunk] {
+        set net [$block findNet $name]
+        if {[$net isDoNotTouch]} continue
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+    repair_timing -hold -hold_margin $margin -hold_missed_only
+    foreach net $held { $net setDoNotTouch 0 }
+    puts "hold: $padded input port paths padded at their ends, [llength $held] port nets held"
+}

@@ -53,7 +53,9 @@ proc scan_output_net {inst} {
 }
 
 # flops in a snake of horizontal bands, cut into balanced chains on port pairs first, first+1 ..
-proc scan_stitch {in_pattern out_pattern chains limit band {first 0}} {
+# With fold, each chain takes a vertical strip instead, down its west half and up its east half, so that both of its
+# ends lie at the north edge beside its ports.
+proc scan_stitch {in_pattern out_pattern chains limit band {first 0} {fold 0}} {
     set block [ord::get_db_block]
     set flops [scan_flops]
     set total [llength $flops]
@@ -62,14 +64,27 @@ proc scan_stitch {in_pattern out_pattern chains limit band {first 0}} {
 
     set band [dbu $band]
     set ordered {}
-    foreach inst $flops {
-        lassign [$inst getLocation] x y
-        set row [expr {$y / $band}]
-        set key [expr {$row % 2 ? -$x : $x}]
-        lappend ordered [list $row $key $inst]
+    if {$fold} {
+        set by_x [lsort -integer -index 0 [lmap inst $flops { list [lindex [$inst getLocation] 0] $inst }]]
+        for {set chain 0} {$chain < $chains} {incr chain} {
+            set strip [lrange $by_x [expr {$chain * $total / $chains}] [expr {($chain + 1) * $total / $chains - 1}]]
+            set half [expr {[llength $strip] / 2}]
+            set down [lmap item [lrange $strip 0 [expr {$half - 1}]] { list [lindex [[lindex $item 1] getLocation] 1] [lindex $item 1] }]
+            set up [lmap item [lrange $strip $half end] { list [lindex [[lindex $item 1] getLocation] 1] [lindex $item 1] }]
+            foreach item [concat [lsort -integer -decreasing -index 0 $down] [lsort -integer -index 0 $up]] {
+                lappend ordered [list 0 0 [lindex $item 1]]
+            }
+        }
+    } else {
+        foreach inst $flops {
+            lassign [$inst getLocation] x y
+            set row [expr {$y / $band}]
+            set key [expr {$row % 2 ? -$x : $x}]
+            lappend ordered [list $row $key $inst]
+        }
+        set ordered [lsort -integer -index 1 $ordered]
+        set ordered [lsort -integer -index 0 $ordered]
     }
-    set ordered [lsort -integer -index 1 $ordered]
-    set ordered [lsort -integer -index 0 $ordered]
 
     set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
     set report {}

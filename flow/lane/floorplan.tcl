@@ -46,16 +46,19 @@ close $report
 # taps and endcaps
 tapcell -distance 20 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
 
-# pins on the west edge, facing the spine, north to south in the order of the data flow
+# Pins on the west edge, facing the spine, north to south in the order of the data flow, but for the register-file
+# address, which goes last: it crosses the lower half of the cluster to the south pins with 360 ps from the clock at
+# 1.0 GHz (run 034). Moving the result, bypass and register-file groups down together overflowed the lower spines.
 set dispatch [ports_in_order {disp_valid disp_opcode* disp_imm* disp_src1_* disp_src2_* disp_dst_* disp_rob* disp_credit}]
 set control [ports_in_order {cfg_* flush_* core_rst_n}]
 set wake [ports_in_order {wake_valid* wake_tag*}]
 set test [ports_in_order {scan_en scan_in* scan_out*}]
 set completion [ports_in_order {cmp_*}]
-set register_file [ports_in_order {rf_raddr_valid* rf_raddr* rf_rdata*}]
+set register_data [ports_in_order {rf_rdata*}]
 set result [ports_in_order {res_valid res_tag* res_data*}]
 set partner [ports_in_order {issue_* partner_a_issue_* partner_b_issue_* partner_a_result* partner_b_result*}]
 set bypass [ports_in_order {bypass_request_* bypass_data*}]
+set register_address [ports_in_order {rf_raddr_valid* rf_raddr*}]
 
 # the clock pin sits at mid-height in every copy, with a short gap either side
 set die_height [expr {$height + 2 * $margin}]
@@ -64,7 +67,7 @@ set middle [track_y $pin_layer [expr {$die_height / 2}]]
 set pin_size {0.24 0.024}
 place_pin -pin_name core_clk -layer $pin_layer -pin_size $pin_size -location [list [expr {[lindex $pin_size 0] / 2}] $middle]
 place_pin_column $pin_layer $pin_size 2.0 [expr {$die_height - 2.0}] \
-    [list $dispatch $control $wake $test $completion $register_file $result $partner $bypass] \
+    [list $dispatch $control $wake $test $completion $register_data $result $partner $bypass $register_address] \
     [list [expr {$middle - 0.5}] [expr {$middle + 0.5}]]
 
 # power grid, pins on the M6 straps

@@ -166,7 +166,7 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 60
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
-repair_timing -hold -hold_margin 10 -hold_missed_only
+repair_port_hold 10 HB1xp67_ASAP7_75t_L
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 buffer_bare_ports
 detailed_placement

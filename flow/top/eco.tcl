@@ -113,7 +113,7 @@ proc eco_round {} {
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin 20 -skip_pin_swap
     unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
-    repair_timing -hold -hold_margin 12 -hold_missed_only
+    repair_port_hold 12 HB1xp67_ASAP7_75t_L
     set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -207,16 +207,18 @@ if {!$finish} {
     set round 0
     set enable_repair 1
     set best_score -1e9
+    # The Vt swap comes first in each round, since it keeps every wire; a repair ahead of it, rerouted, took the top
+    # of run 034 from -45 to -103 ps before the swap brought it back to -41 ps.
     while {($setup < $setup_target || $hold < $hold_target || $slew > 0 || $enable_repair) && $round < 4} {
-        eco_round
-        lassign [routed_slack] setup hold slew
         incr round
-        puts "eco: round $round at setup $setup ps, hold $hold ps, $slew pins over the slew limit"
         if {$setup < $setup_target} {
             swap_vt [expr {$setup_target + 5}]
             lassign [routed_slack] setup hold slew
             puts "eco: round $round after the Vt swap at setup $setup ps, hold $hold ps, $slew pins over the slew limit"
         }
+        eco_round
+        lassign [routed_slack] setup hold slew
+        puts "eco: round $round at setup $setup ps, hold $hold ps, $slew pins over the slew limit"
         set score [expr {min($setup - $setup_target, $hold - $hold_target) - ($slew > 0 ? 1000 : 0)}]
         file copy -force $build/final.odb $build/6_eco.round$round.odb
         if {$score > $best_score} {

@@ -49,14 +49,50 @@ foreach side {west east} upper {0 4} lower {2 6} {
     foreach cell $members { $group addInst [$block findInst [get_full_name $cell]] }
 }
 
+# Output registers whose inputs arrive with most of the cycle to spare stand at the north end of their spine, under
+# their pins. Left free at 1.0 GHz, the placer put the lane tags' cmp_wake_ set in the east spine, 160 um from its
+# pins in the west, and the redirect and completion registers up to 120 um below theirs (run 033). One region a
+# spine, 24 um tall, since overlapping regions leave the detailed placer no rows.
+set core [$block getCoreArea]
+set north_patterns {
+    west {^u_wake_output\.((valid_q|g_entry)\[[0-7]\]|g_flush\[0\]|flush_rob_q\[[0-8]\]\$)}
+    west {^u_redirect_pick\.(redir_valid|redirect_rob_q|redirect_taken_q)}
+    west {^u_dispatch_west\.(g_cmp|cmp_)}
+    east {^u_wake_output\.((valid_q|g_entry)\[[89]\]|g_flush\[1\]|flush_rob_q\[(9|1[0-7])\]\$)}
+    east {^u_dispatch_east\.(g_cmp|cmp_)}
+}
+foreach {side upper} {west 0 east 4} {
+    set west_box [[$block findInst u_lane$upper] getBBox]
+    set east_box [[$block findInst u_lane[expr {$upper + 1}]] getBBox]
+    set region [odb::dbRegion_create $block north_$side]
+    odb::dbBox_create $region [$west_box xMax] [expr {[$core yMax] - [dbu 24.0]}] [$east_box xMin] [$core yMax]
+    set groups($side) [odb::dbGroup_create $region north_$side]
+    set held($side) 0
+}
+foreach inst [$block getInsts] {
+    set inst_name [string map {\\ {}} [$inst getName]]
+    foreach {side pattern} $north_patterns {
+        if {![regexp $pattern $inst_name]} continue
+        $groups($side) addInst $inst
+        incr held($side)
+        break
+    }
+}
+foreach side {west east} {
+    if {!$held($side)} { error "no output registers for the north end of the $side spine" }
+    puts "place: $held($side) output registers held at the north end of the $side spine"
+}
+
 # the top fills about 12% of its rows; a density of 35% keeps each unit near the lane pins it serves and spreads
 # the late-bypass logic along the base. The first pass only places flops for the chains and leaves timing out,
 # so that no repair buffers the scan enable before its tree is built.
 set density 0.35
 global_placement -routability_driven -density $density
 
-# the top's own chains, ports 128 to 139, stitched by place; the enable tree reaches the lanes too
-set chains [scan_stitch {scan_in[%d]} {scan_out[%d]} 12 300 2.7 128]
+# The top's own chains, ports 128 to 139, stitched by place; the enable tree reaches the lanes too. Each chain
+# folds in a vertical strip, since its ports stand at the north edge and are timed in func too: chains in bands
+# left a chain end in the base 270 um from its port (run 034).
+set chains [scan_stitch {scan_in[%d]} {scan_out[%d]} 12 300 2.7 128 1]
 scan_write_chains $build/4_place.chains.txt $chains
 scan_buffer_enable scan_en 24
 

@@ -59,7 +59,7 @@ balance_lanes func_slow $::env(LANE_LIB) $build/5_route.balance.rpt \
     {global_route -end_incremental; estimate_parasitics -global_routing; global_route -start_incremental}
 
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
-repair_timing -hold -hold_margin 10 -hold_missed_only
+repair_port_hold 10 HB1xp67_ASAP7_75t_L
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_route.congestion.rpt
