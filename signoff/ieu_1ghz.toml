@@ -32,11 +32,11 @@ lib = { slow = "build/ieu_lane/views/bound/ieu_lane_ss.lib", typical = "build/ie
 # the lane's run of this grade, never the other grade's
 report = "build/signoff/ieu_lane_1ghz/report.json"
 
-# Each lane draws the power of a whole run of its own (9.14 mW, workload at TT). It is stated here because the
-# default takes it from a run on this very GDS, and without one it counts none; the lane's last run on its present
-# GDS gave 8.93 mW.
+# Each lane draws the power of a whole run of its own at the 1.0 GHz workload, stated here with about 2% in hand,
+# because the default takes it from a run on this very GDS, and without one it counts none. The lane's run of this
+# grade on the layout of run 034 gave 10.85 mW.
 [power]
-macro_mw.ieu_lane = 9.14
+macro_mw.ieu_lane = 11.1
 
 # the bump landing points that the grid step writes
 [[rebuilt]]
