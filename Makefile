@@ -226,11 +226,13 @@ compare-lane-views-bad: $(foreach run,$(LANE_COMPARE_RUNS),$(COMPARE)/slack.$(ru
 
 # the whole sign-off of the routed lane; SIGNOFF_FLAGS=--release for the release bars, --record to renew the figures
 SIGNOFF_FLAGS ?=
-signoff-lane: $(LANE)/final.def $(LANE)/final.gds
+# SIGNOFF_BUILT=1 takes the builds as they are, for sign-offs that run side by side
+SIGNOFF_BUILT ?=
+signoff-lane: $(if $(SIGNOFF_BUILT),,$(LANE)/final.def $(LANE)/final.gds)
 	signoff run signoff/ieu_lane.toml --out build/signoff/ieu_lane -j 8 $(SIGNOFF_FLAGS)
 
 # the same layout at the 1.0 GHz grade
-signoff-lane-1ghz: $(LANE)/final.def $(LANE)/final.gds
+signoff-lane-1ghz: $(if $(SIGNOFF_BUILT),,$(LANE)/final.def $(LANE)/final.gds)
 	signoff run signoff/ieu_lane_1ghz.toml --out build/signoff/ieu_lane_1ghz -j 8 $(SIGNOFF_FLAGS)
 
 # the lane clock rule of the interface, which the ports never show: the bench with a probe in each lane's clock
@@ -278,13 +280,33 @@ pictures:
 check:
 	bash tests/run_checks.sh
 
-# every level from a clean checkout to GDS, the sign-off of each at both grades, the project's own checks, and the
-# hand-off views and reports
+# Every level from a clean checkout to GDS, the sign-off of each at both grades, the project's own checks, and the
+# hand-off views and reports. Steps that share no build run side by side, each with its log in build/signoff-steps;
+# the IR check reads both grades' sign-off runs, so the own checks come last.
+SIGNOFF_STEPS = build/signoff-steps
 .PHONY: signoff
 signoff:
-	@failed=""; for target in signoff-lane signoff-lane-1ghz views-lane compare-lane-views compare-lane-views-bad \
-	    signoff-top signoff-top-1ghz check-top-routed own-checks \
-	    views views-compare views-compare-bad views-abstract-bad views-match-bad cluster-clock cluster-clock-bad reports; do \
-	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
+	@mkdir -p $(SIGNOFF_STEPS); rm -f $(SIGNOFF_STEPS)/*.log $(SIGNOFF_STEPS)/failed
+	@$(MAKE) --no-print-directory gds-lane views-lane || { echo "sign-off failed: the lane's build"; exit 1; }
+	@for group in "signoff-lane signoff-lane-1ghz" "compare-lane-views compare-lane-views-bad" "gds-top"; do \
+	  ( for target in $$group; do \
+	      $(MAKE) --no-print-directory SIGNOFF_BUILT=1 $$target > $(SIGNOFF_STEPS)/$$target.log 2>&1 || \
+	        echo $$target >> $(SIGNOFF_STEPS)/failed; \
+	    done ) & \
+	done; wait; \
+	for target in signoff-lane signoff-lane-1ghz compare-lane-views compare-lane-views-bad gds-top; do \
+	  echo "== $$target"; tail -n 25 $(SIGNOFF_STEPS)/$$target.log; done
+	@for group in "signoff-top" "signoff-top-1ghz" \
+	    "check-top-routed views views-compare views-compare-bad views-abstract-bad views-match-bad cluster-clock cluster-clock-bad reports"; do \
+	  ( for target in $$group; do \
+	      $(MAKE) --no-print-directory SIGNOFF_BUILT=1 $$target > $(SIGNOFF_STEPS)/$$target.log 2>&1 || \
+	        echo $$target >> $(SIGNOFF_STEPS)/failed; \
+	    done ) & \
+	done; wait; \
+	for target in signoff-top signoff-top-1ghz check-top-routed views views-compare views-compare-bad views-abstract-bad \
+	    views-match-bad cluster-clock cluster-clock-bad reports; do \
+	  echo "== $$target"; tail -n 25 $(SIGNOFF_STEPS)/$$target.log; done
+	@$(MAKE) --no-print-directory own-checks > $(SIGNOFF_STEPS)/own-checks.log 2>&1 || echo own-checks >> $(SIGNOFF_STEPS)/failed; \
+	  echo "== own-checks"; grep -h "^== \|PASS\|FAIL\|FIGURE\|^flat \|own checks" $(SIGNOFF_STEPS)/own-checks.log
+	@if [ -s $(SIGNOFF_STEPS)/failed ]; then echo "sign-off failed: $$(tr '\n' ' ' < $(SIGNOFF_STEPS)/failed)"; exit 1; fi; \
+	  echo "sign-off: every step passed"

@@ -159,9 +159,9 @@ report-top-clock:
 	done
 
 # the whole sign-off of the routed cluster; its levels check reads the lane's own run
-signoff-top: $(TOP)/final.def $(TOP)/final.gds
+signoff-top: $(if $(SIGNOFF_BUILT),,$(TOP)/final.def $(TOP)/final.gds)
 	signoff run signoff/ieu.toml --out build/signoff/ieu-full -j 8 $(SIGNOFF_FLAGS)
 
 # the same layout at the 1.0 GHz grade, on the lane's run of that grade
-signoff-top-1ghz: $(TOP)/final.def $(TOP)/final.gds
+signoff-top-1ghz: $(if $(SIGNOFF_BUILT),,$(TOP)/final.def $(TOP)/final.gds)
 	signoff run signoff/ieu_1ghz.toml --out build/signoff/ieu_1ghz-full -j 8 $(SIGNOFF_FLAGS)
