@@ -15,15 +15,29 @@ ieu,timed_endpoints,23256
 ieu,wire_length_um,1.07789e+06
 ieu_lane,bench_dispatch_to_issue_cycles,3
 ieu_lane,bench_issues_per_cycle,8
-ieu_lane,cell_area_um2,3408.4
-ieu_lane,core_area_um2,6411.41
-ieu_lane,die_area_um2,6783.14
+ieu_lane,cell_area_um2,3478.63
+ieu_lane,core_area_um2,6417.53
+ieu_lane,die_area_um2,6789.38
 ieu_lane,excepted_endpoints,0
 ieu_lane,exceptions,1
-ieu_lane,hold_slack_ns,0.006478
+ieu_lane,hold_slack_ns,0.00799
 ieu_lane,period_ns,1.111
-ieu_lane,power_mw,8.9326
-ieu_lane,setup_slack_ns,0.037435
-ieu_lane,synth_cells,18707
+ieu_lane,power_mw,9.76335
+ieu_lane,setup_slack_ns,0.078814
+ieu_lane,synth_cells,18643
 ieu_lane,timed_endpoints,18920
-ieu_lane,wire_length_um,197645
+ieu_lane,wire_length_um,203642
+ieu_lane_1ghz,bench_dispatch_to_issue_cycles,3
+ieu_lane_1ghz,bench_issues_per_cycle,8
+ieu_lane_1ghz,cell_area_um2,3478.63
+ieu_lane_1ghz,core_area_um2,6417.53
+ieu_lane_1ghz,die_area_um2,6789.38
+ieu_lane_1ghz,excepted_endpoints,0
+ieu_lane_1ghz,exceptions,1
+ieu_lane_1ghz,hold_slack_ns,0.00799
+ieu_lane_1ghz,period_ns,1
+ieu_lane_1ghz,power_mw,10.8484
+ieu_lane_1ghz,setup_slack_ns,0.021835
+ieu_lane_1ghz,synth_cells,18643
+ieu_lane_1ghz,timed_endpoints,18920
+ieu_lane_1ghz,wire_length_um,203642
