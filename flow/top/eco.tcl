@@ -193,6 +193,10 @@ proc swap_vt {target} {
     puts "eco: $swapped cells swapped to SLVT"
 }
 
+set setup_target 15.0
+# a higher target from the environment makes the rounds go on, to see how far a further round moves slack
+if {[info exists ::env(ECO_SETUP_TARGET)]} { set setup_target $::env(ECO_SETUP_TARGET) }
+
 if {!$finish} {
     lassign [routed_slack] setup hold slew
     puts "eco: routed top at setup $setup ps, hold $hold ps, $slew pins over the slew limit"
@@ -200,9 +204,6 @@ if {!$finish} {
 
     # At most four rounds, only while the routed top is short of its targets. A full reroute moves slack by up to
     # 25 ps either way, so the best round is kept.
-    set setup_target 15.0
-    # a higher target from the environment makes the rounds go on, to see how far a further round moves slack
-    if {[info exists ::env(ECO_SETUP_TARGET)]} { set setup_target $::env(ECO_SETUP_TARGET) }
     set hold_target 10.0
     set round 0
     set enable_repair 1
@@ -233,7 +234,14 @@ if {!$finish} {
     exit
 }
 
+# Each round is judged after its reroute, which can undo what its Vt swap gained: the last round of run 034 read
+# +4.8 ps after its swap and -9.8 ps after its reroute. The kept round therefore gets one more swap, which keeps
+# every wire.
 lassign [routed_slack] setup hold slew
+if {$setup < $setup_target} {
+    swap_vt [expr {$setup_target + 5}]
+    lassign [routed_slack] setup hold slew
+}
 puts "eco: final at setup $setup ps, hold $hold ps, $slew pins over the slew limit"
 write_verilog -remove_cells [get_lib_cells {TAPCELL_ASAP7_75t_L FILLER*_ASAP7_75t_L DECAP*_ASAP7_75t_L}] $build/final.v
 report_stage $build/6_eco
