@@ -12,8 +12,8 @@ the changes.
 Every fix is now part of the plan and of :doc:`interface` or :doc:`floorplan`.
 
 Each finding is covered by a run of the testbench (named by its run name), by the floorplan check, or by a placement
-or global-route record in ``runs/``. The status column says whether that run passes on the RTL of the commit named
-in the README, or is still planned.
+or global-route record in ``runs/``. The status column says whether that run passes on the RTL and layout of the
+commit named in the README, or is still open.
 
 .. list-table::
    :header-rows: 1
@@ -243,7 +243,7 @@ in the README, or is still planned.
        30 ps at most.
      - run 032 (release 1.1 timed at 1.0 GHz by path class), sign-off of ``ieu_1ghz``, ``check-flat-timing`` at
        1.0 GHz
-     - STATUS_G1
+     - passes
    * - G2
      - The lane's own drop of 0.54% at 900 MHz becomes 0.60% at the 1.0 GHz workload, on a share of 0.6% with
        nothing left for the power that closure adds.
@@ -251,7 +251,7 @@ in the README, or is still planned.
      - The faster grade splits the 2.4% at workload power as 0.7% in the lane and 1.7% above it; the flat limit of 3%
        at 1.25 times stays.
      - ``ir`` of ``ieu_lane_1ghz`` and ``ieu_1ghz``, ``check-ir`` at the 1.0 GHz workload with those shares
-     - STATUS_G2
+     - passes
    * - G3
      - The power check runs the workload at the configuration's period within 1%, while the testbench was to be
        locked at 1.111 ns.
@@ -268,7 +268,7 @@ in the README, or is still planned.
      - Each top configuration names its own grade's lane report in its lane macro and states that grade's lane
        power.
      - the ``levels`` and ``power`` items of the ``ieu_1ghz`` sign-off report
-     - STATUS_G4
+     - passes
    * - G5
      - The plan quoted the lane's worst as +25.8 ps and the top's as the flat +20.6 ps; sign-off gave +37.4 ps and
        +20.7 ps.
@@ -341,7 +341,7 @@ in the README, or is still planned.
        pins, and hold padding for port paths is kept off the ports' nets. The other port classes were mended by the
        further changes of V1 and V6.
      - the ``cmp_wake_`` output classes and the port classes in run 034 and in the sign-off of ``ieu_1ghz``
-     - STATUS_V8
+     - passes
    * - V9
      - The specification said the compare took the whole cycle, where the compare was 75 ps of a path that took it,
        and gave the 360 ps of the faster grade without naming the grade.

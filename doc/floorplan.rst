@@ -458,12 +458,18 @@ together with every port net: once any wire is removed, the router reads the wir
 at their cells' pins, though nothing touched them (tools' notes). Markers that two calls leave are cleared by
 routing the nets that they name again, and only markers that five calls leave make the stage route every net again.
 The stage runs at most four rounds, while the routed top has less than 15 ps of setup or 10 ps of hold, and keeps
-the best. Each round ends by swapping the cells of paths under the setup target from LVT to SLVT in place.
+the best. Each round begins by swapping the cells of paths under the setup target from LVT to SLVT in place, which
+keeps every wire, and the kept round gets one more such swap, since a round's reroute can undo what its swap gained
+(run 034). Hold repair in each round pads input port paths at their registers and lane pins, with the ports' own
+buffer trees held. The stage times itself in the layout tool, which reads output ports about 55 ps stricter than the
+sign-off (tools' notes), so at 1.0 GHz it runs all four rounds and keeps the round that it reads best.
 
 Results
 -------
 
-The figures below come from the whole sign-off run of the routed top in the release run 031, with the lanes timed
+Release 2.0 (run 035) keeps this floorplan and grid; its figures at both grades are in the README and the record
+of run 035, and the table below stays that of release 1.1. The figures below come from the whole sign-off run of the
+routed top in the release run 031, with the lanes timed
 by their moved slow, typical and fast views and drawing the power of their own run. Timing, IR drop and power at the top level
 rest on those views, so what happens inside a lane is left out of them. The cell density counts the top's cells
 over its own rows, the lanes' outlines taken out (``make check-top-routed``); the sign-off's utilization of 71.3%

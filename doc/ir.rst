@@ -11,6 +11,12 @@ The limit is shared between the levels, since their drops add. The floorplan giv
 1.8% to the path from the bumps to the lane pins and the top's cells, at workload power, which is 0.75% and 2.25% at
 1.25 times.
 
+The 1.0 GHz grade draws about 11% more at its workload, since dynamic power grows with the clock, and is the binding
+grade for the grid. Its shares are 0.7% in the lane and 1.7% above it at its own workload power, within the same 3%
+at 1.25 times. ``make check-ir`` runs the analysis below once for each grade: the workload at the grade's period,
+power with the grade's constraints, the comparison with the grade's own sign-off runs, and the levels held to the
+grade's shares.
+
 Load
 ----
 

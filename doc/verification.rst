@@ -93,7 +93,8 @@ an op or is in reset``, three cycles before the first wrong output at the ports.
 Results
 -------
 
-The figures below were measured with the present testbench and vectors. The testbench, coverage and mutant figures
+The figures below were measured with the present testbench and vectors on the RTL of release 2.0, the lane's in its
+sign-off runs of run 034 and the cluster's by ``--only coverage,mutants`` on the same RTL. The testbench, coverage and mutant figures
 come from ``signoff run signoff/ieu_lane.toml --only design,bench,coverage,mutants`` and the same command on
 ``signoff/ieu.toml``, which run on the RTL. The gate-level figures come from ``--only gatesim`` on both levels, on
 the netlists built at the time.
@@ -106,11 +107,11 @@ the netlists built at the time.
    * - testbench on the RTL, twelve runs
      - all pass; 8.000 issues per cycle, 3 cycles from dispatch to issue
    * - line and branch coverage
-     - lane 225 of 225 lines and 42 of 42 branches, cluster 357 of 357 lines and 73 of 73 branches
+     - lane 225 of 225 lines and 42 of 42 branches, cluster 353 of 353 lines and 61 of 61 branches
    * - mutants over all modules
      - lane draw 28 of 30 caught, cluster draw 29 of 30 (limit 26)
    * - mutants in control logic
-     - lane draw 20 of 20 caught, cluster draw 19 of 20 (limit 14)
+     - lane draw 20 of 20 caught, cluster draw 18 of 20 (limit 14)
    * - gate-level runs on the synthesized and routed netlists
      - every run passes from three random starts and from all ones
 
@@ -127,6 +128,13 @@ Mutants that survive, as the sign-off's runs list them, and why no test of the p
   Contracts of the neighbours).
 * The ALU's arithmetic right shift decoded with bit 3 of the function code held at 0 (cluster draw). It changes only
   function code 15, which rename never sends.
+* The flush compare of the package with its borrow dropped, in the redirect pick (cluster draw since the 1.0 GHz
+  changes, ``flush_kills``). It spares a mispredicted branch whose completion comes in the cycle after a flush, with
+  its index's low bits below the flush's, and no run of the testbench has that case at the redirect pick. The
+  testbench is locked for the 1.0 GHz work, so no run was added. ``make check-rob-compare`` compares
+  ``flush_kills``, ``rob_killed`` and ``rob_older`` with the specification's definitions by subtraction over all
+  262,144 pairs of indices and catches this mutant; ``make check-rob-compare-bad`` plants it and must fail. CI runs
+  both.
 
 The second part of the ``queue_fill`` run was added when the lane draw left alive a mutant that stops a near hit
 from setting an entry's late bit; it is caught now.

@@ -37,3 +37,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 032-1ghz-measure,2026-12-21,ieu_lane,signoff slack at 1.0 GHz on the release 1.1 layout,-73.6,-6086,6.5,,,,,3a309db
 032-1ghz-measure,2026-12-21,ieu,signoff slack at 1.0 GHz on the release 1.1 layouts,-90.3,-7588,10.2,,,,,3a309db
 032-1ghz-measure,2026-12-21,ieu,flat timing at 1.0 GHz on the release 1.1 layouts,-90.4,-39580,13.2,,,,,3a309db
+033-lane-1ghz,2026-12-21,ieu_lane,signoff slack at 1.0 GHz (third build),22.4,0,7.7,0,0,3538,,7732fa1
+034-top-1ghz,2026-12-21,ieu,signoff slack at 1.0 GHz on the routed top before the ECO (first build),-50.6,,,0,,,,7732fa1
+034-top-1ghz,2026-12-21,ieu,signoff slack at 1.0 GHz on the routed top before the ECO (last build),-17.2,,,0,,,,5b5c75d
+034-top-1ghz,2026-12-21,ieu,signoff slack at 1.0 GHz after the ECO's first round (last build),19.6,0,7.7,0,,,,5b5c75d
