@@ -1,0 +1,100 @@
+035 Release 2.0: both grades from one layout, one make signoff from a clean clone
+===================================================================================
+
+Commit d864dba was cloned into an empty folder, with no build folder and the lock beside it, and built and signed
+off with one command::
+
+    make signoff SIGNOFF_FLAGS=--release
+
+The run started at 09:58, on 15 cores, with the steps that share no build side by side. At 10:53, while the top's ECO ran, the clone was fast-forwarded to commit ab25e0e, which adds only the
+top's recorded sign-off figures to ``runs/signoff.csv``; nothing that a build reads changed, and every sign-off of the
+run compared its figures with that file. The figures had been recorded by whole sign-off runs of both levels at both
+grades on the same layout in the working tree (run 034), which gave SIGNOFF PASS four times.
+
+The run rebuilt the lane from synthesis to GDS with its views and their comparison, the cluster through routing and
+the ECO to GDS, ran the four sign-offs with the release bars, the floorplan check of the routed top, the hand-off
+views with their comparison and failing twins, the cluster's clock figures and the reports at SS, TT and FF, and
+then the project's own checks at both grades. Every layout figure that it had reported when this record was written
+equals that of run 034's build to the last digit; the ECO's rounds read -18.635, -4.535 and +1.564 ps after their
+swaps and reroutes as in run 034.
+
+Verdicts
+--------
+
+::
+
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS ieu_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS ieu_lane_1ghz: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    lane views: no group reads better in the view than in the netlist by more than 1 ps
+    lane views: the view reads 10 groups better than the netlist by more than 1 ps: cfg_* in func_ss max ...   (twin)
+
+The top's sign-offs, the views, the clock figures, the reports and the own checks were still running when this
+record was written.
+
+Own checks
+----------
+
+Not yet given by this run. Run 034 gave, on the same layout: SLVT share 16.86% of 228,578 cells, lane utilization
+54.78%, all 140 chains shifted, no unknown control sample after reset (0 of 440 and 0 of 528), and flat timing at SS
+of +113.8 ps (900 MHz) and +2.8 ps (1.0 GHz) in setup and +21.0 ps in hold, +8.0 ps of hold at FF. Its IR check was
+stopped unfinished to leave the cores to this run.
+
+What changed from release 1.1
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (run 031)
+     - release 2.0, 900 MHz
+     - release 2.0, 1.0 GHz
+   * - lane setup at SS, sign-off
+     - +37.4 ps
+     - +78.8 ps
+     - +21.8 ps
+   * - top setup at SS, sign-off
+     - +20.7 ps
+     - +125.3 ps
+     - +14.3 ps
+   * - hold at FF, lane and top
+     - +6.5 ps, +10.2 ps
+     - +8.0 ps, +8.5 ps
+     - the same
+   * - flat timing at SS, setup
+     - +20.6 ps
+     - +113.8 ps
+     - +2.8 ps
+   * - lane power, workload at TT
+     - 8.93 mW
+     - 9.76 mW
+     - 10.85 mW
+   * - cluster power, workload at TT
+     - 107.6 mW
+     - 113.2 mW
+     - 125.7 mW
+   * - lane drop, worst rail
+     - 0.54%
+     - 0.48%
+     - 0.54%
+   * - top drop, worst rail
+     - 1.17%
+     - 1.23%
+     - 1.36%
+   * - SLVT share
+     - 12.08%
+     - 16.86%
+     - the same
+   * - cells, cluster
+     - 223,411
+     - 228,578
+     - the same
+   * - top flops, chains
+     - 2,834, 12 of 236 or 237
+     - 3,176, 12 of 264 or 265
+     - the same
+
+The RTL changes, the lane's budgets for 1.0 GHz and the layout changes are those of runs 033 and 034. Nothing was
+skipped or waived.

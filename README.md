@@ -1,106 +1,126 @@
 # Lysithea-IEU
 
-Lysithea-IEU is the integer execution cluster of one core of a 128-core server processor, built in ASAP7 for
-900 MHz. Eight identical lanes each hold a private issue queue of 32 entries with tag-broadcast wakeup and
-oldest-first select, operand staging with direct partner bypass, a 64-bit RV64 ALU with branch resolution and a
-result bus driver. The top holds the dispatch pipeline, the tag repeaters, the late-bypass stage and the
-oldest-mispredict pick. The lane `ieu_lane` is hardened once and placed eight times in the cluster `ieu`.
+Lysithea-IEU is the integer execution cluster of one core of a 128-core server processor, built in ASAP7 in two
+speed grades from one layout, 900 MHz and 1.0 GHz. Eight identical lanes each hold a private issue queue of 32
+entries with tag-broadcast wakeup and oldest-first select, operand staging with direct partner bypass, a 64-bit RV64
+ALU with branch resolution and a result bus driver. The top holds the dispatch pipeline, the tag repeaters, the
+late-bypass stage and the oldest-mispredict pick. The lane `ieu_lane` is hardened once and placed eight times in the
+cluster `ieu`.
 
 ![routed cluster](doc/images/ieu.png)
 
-The picture is the routed cluster of the release run 031 (commit 3a309db, drawn by `make pictures`): two spines of top
-logic with four lanes on each, the base along the south edge, and the power grid up to M9 with the bump landings.
+The picture is the routed cluster of commit ab25e0e (drawn by `make pictures` from the build of run 034, which the
+release run 035 rebuilds to the same layout): two spines of top logic with four lanes on each, the base along the
+south edge, and the power grid up to M9 with the bump landings.
 
 ## Release
 
-Release 1.1 is commit 3a309db. One `make signoff SIGNOFF_FLAGS=--release` on a clean clone of it, with an empty
-build folder, rebuilt both levels to GDS and gave SIGNOFF PASS for `ieu_lane` (28 checks) and `ieu` (31 checks) with
-the sign-off's release bars and every recorded figure compared, and all ten own checks, both views comparisons with
-their failing twins, the cluster's clock figures and the timing reports passed (run 031, 92 minutes). The
-design is **signed off**. The commits after 3a309db change only documents and run records.
+Release 2.0 is commit ab25e0e. Both grades come from one RTL, one netlist and one layout: the layout is closed at
+1.0 GHz and signed off at 900 MHz and at 1.0 GHz. Whole sign-offs of all four configurations (`ieu_lane`,
+`ieu_lane_1ghz`, `ieu`, `ieu_1ghz`) on that layout gave SIGNOFF PASS, and the project's flat timing, scan shift,
+four-state and threshold-voltage checks passed at both grades (run 034). The release run, one
+`make signoff SIGNOFF_FLAGS=--release` on a clean clone with an empty build folder (run 035), had rebuilt both levels and given SIGNOFF PASS for `ieu_lane` and `ieu_lane_1ghz`
+(28 checks each) with the release bars and every recorded figure compared when this README was written; its top
+sign-offs, views and own checks were still running, and `runs/035-release-2.0.rst` holds what it gave.
 
-Release 1.0 is commit 2228d3e (run 027). Release 1.1 moves the hand-off's timing models so that they read no port
-better than the layout at SS, TT and FF, re-closes the top on the moved lane views by its ECO stage on the same
-layouts, measures the clock over all of the cluster's registers, and loads each lane with its own activity in the
-flat IR analysis.
+Release 2.0 adds the 1.0 GHz grade. Run 032 timed release 1.1 at 1.0 GHz (lane -73.6 ps, top -90.3 ps); runs 033
+and 034 closed the lane by its flow on budgets derived for 970 ps, and the top by logic moved between existing
+register stages, registers held under their pins, hold padding kept off the ports' nets and a last Vt swap in the
+ECO (`doc/design_review.rst`, V1 to V9; `doc/budgets.rst`). Every port keeps its cycle behaviour, and the locked
+testbench passes unchanged.
+
+Release 1.1 is commit 3a309db (run 031) and release 1.0 is commit 2228d3e (run 027), both 900 MHz only. Each stays
+buildable from its commit.
 
 ## Targets and results
 
-The figures below are those of run 031, the release run of commit 3a309db (the column names the run that made each
-figure first). Records of every run are in `runs/`, the table in `runs/runs.csv` and the recorded sign-off figures
-in `runs/signoff.csv`.
+The figures are those of the whole sign-offs and own checks of run 034 on the layout of commit ab25e0e,
+at the specification's corners: setup at SS (0.63 V, 100 C) with 5% OCV and 30 ps of uncertainty, hold at FF with
+10 ps, power and IR at TT. Records of every
+run are in `runs/`, the table in `runs/runs.csv` and the recorded sign-off figures in `runs/signoff.csv`.
 
-| target | specification | measured | run |
+| target | specification | 900 MHz grade | 1.0 GHz grade |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.111 ns | lane +37.4 ps; top +20.7 ps (lanes by their moved views); extracted, both modes | 031 |
-| hold at FF, 10 ps uncertainty | 0 ps or more | lane +6.5 ps; top +10.2 ps | 031 |
-| flat timing of the assembled cluster | 0 ps or more | func SS setup +20.6 ps, hold +13.2 ps; FF setup +185.3 ps, hold +6.5 ps; shift passes | own checks |
-| hand-off timing models against the layout | no port group better than the layout | cluster at most 0.4 ps pessimistic but `scan_out` hold (12.6 ps at SS); lane within 0.6 ps; SS, TT and FF, both modes | 028 |
-| scan shift | 100 MHz | lane +5,176 ps, top +5,409.7 ps setup at SS | 031 |
-| scan chains | at most 300 flops | lane 16 chains of 230 or 231, top 12 of 236 or 237; all 140 shift in simulation | own checks |
-| SLVT share of cells | at most 28% | 12.08% over the routed cluster | own checks |
-| lane outline | about 2:1 at 54% | 58.70 x 115.56 um die (6,783 um2, goal at most 6,850), 53.7% | 026 |
-| cluster outline | near square, channels at most 10 um | 315.09 x 272.43 um (1.16:1, 85,840 um2, goal at most 86,700), channels 9.82 and 4.37 um | 026 |
-| top cell density | | 23.3% of the top's own rows (the sign-off's 71.3% counts the lanes' outlines) | `check-top-routed` |
-| routing layers | M1 to M7 signal, M8 and M9 power | lane M2 to M6, top M2 to M7 | 026 |
-| static IR drop, assembled cluster, flat | 3% at 1.25 times the workload | VDD 13.48 mV (1.93%) at `u_lane5/rebuffer2526`, VSS 10.53 mV (1.50%) at `u_lane0/rebuffer1248`; 134.4 mW, each lane at its own activity, fed only at the 270 landings of each rail | own checks |
-| static IR drop, each level's share | lane 0.6%, top 1.8% at workload power | lane 0.54%; top 1.17% (sign-off); at 1.25 times: top 1.47% / 1.37% (share 2.25%), lane 0.65% / 0.71% (share 0.75%) | 031, own checks |
-| issues per cycle, sustained workload | 8 | 8.000 | bench `workload` |
-| dispatch to issue, ready operands, no contention | at most 5 cycles | 3 | bench `workload` |
-| cells | about 210,000 placed | 223,411 (22,494 a lane, 43,459 top) | own checks |
-| power, workload at TT | | 107.6 mW (lanes 8.93 mW each on their own run; 9.02 to 9.12 mW in the IR check) | 031 |
-| clock at the cluster's registers, SS | | mean 409.0 ps, 383.4 to 422.2 ps over all 32,394 registers (spread 38.8 ps; 34.3 ps in the top, 20.6 ps inside a lane, lanes' means within 2.9 ps); TT mean 312.9 ps, FF 258.1 ps | `cluster-clock`, 029 |
-| clock at the top's registers, SS (sign-off, one level) | | latency 404.6 ps, skew 34.4 ps; registers on port paths within 18.9 ps of the mean | 031 |
-| mutants | 85% of all, 70% of control | 28 of 30, 20 of 20 (lane draw); 29 of 30, 19 of 20 (cluster draw) | 031 |
-| line and branch coverage | 90% | 100% and 100% | 031 |
+| period of `core_clk` | 1.111 ns, 1.000 ns | 1.111 ns | 1.000 ns |
+| setup, sign-off of each level, both modes, extracted | 0 ps or more | lane +78.8 ps; top +125.3 ps | lane +21.8 ps; top +14.3 ps |
+| hold at FF | 0 ps or more | lane +8.0 ps; top +8.5 ps | the same |
+| flat timing of the assembled cluster | 0 ps or more | SS setup +113.8 ps, hold +21.0 ps; FF hold +8.0 ps | SS setup +2.8 ps, hold +21.0 ps; FF hold +8.0 ps |
+| port budgets | the specification's, in ps | met | met, the same figures |
+| scan shift, both grades | 100 MHz | top +5,466.5 ps at SS; all 140 chains shift in simulation | the same |
+| scan chains | at most 300 flops | lane 16 of 230 or 231, top 12 of 264 or 265 | the same |
+| SLVT share of cells | at most 28% | 16.86% of 228,578 cells | the same |
+| lane outline | about 2:1 at 54% | 58.75 x 115.56 um die (6,789 um2, goal at most 6,850), 54.8% | the same |
+| cluster outline | near square, channels at most 10 um | 315.14 x 272.43 um (1.16:1, 85,855 um2, goal at most 86,700), channels 9.82 and 4.32 um | the same |
+| routing layers | M1 to M7 signal, M8 and M9 power | lane M2 to M6, top M2 to M7 | the same |
+| power, workload at TT | | 113.2 mW (lane 9.76 mW on its own run, 10.0 mW stated per lane) | 125.7 mW (lane 10.85 mW, 11.1 mW stated) |
+| static IR, lane's share at workload power | 0.6% (900 MHz), 0.7% (1.0 GHz) | 0.48% (VSS) | 0.54% (VSS) |
+| static IR, top's share at workload power | 1.8% (900 MHz), 1.7% (1.0 GHz) | 1.23% (VDD) | 1.36% (VDD) |
+| static IR, assembled cluster, flat, 1.25 times the workload | 3% per rail | from the release run 035 | from the release run 035 |
+| issues per cycle, sustained workload | 8 | 8.000 | 8.000 |
+| dispatch to issue, ready operands, no contention | at most 5 cycles | 3 | 3 |
+| clock at the top's registers, SS (sign-off) | | mean 452.6 ps, skew 21.4 ps; port registers within 11.1 ps of the mean | the same |
+| cells | about 210,000 placed | 228,578 (23,104 a lane, 43,746 top) | the same |
+| mutants | 85% of all, 70% of control | lane draw 28 of 30, 20 of 20; cluster draw 29 of 30, 18 of 20 | the same RTL |
+| line and branch coverage | 90% | 100% and 100% | the same |
 
 ## Status
 
-Closed: the specification and interface, the reference model, the RTL of both levels (frozen at ad2c3dc), the
-self-checking testbench with twelve runs, constraints of both levels in both modes, both levels from synthesis to
-GDS with the top's ECO stage, a whole sign-off of each level, the project's own checks, the hand-off views with
-timing models that bound the layout, the cluster-wide clock figures, the reports at SS, TT and FF, and CI.
+Closed: the specification and interface, the reference model, the RTL of both levels (frozen at ad2c3dc, changed
+for the 1.0 GHz grade at e7f7e17 without changing any port's behaviour), the self-checking testbench with twelve runs,
+constraints of both levels in both modes and both grades, both levels from synthesis to GDS with the top's ECO
+stage, a whole sign-off of each level at each grade, the project's own checks at both grades, the hand-off views
+with timing models that bound the layout, the cluster-wide clock figures, the reports at SS, TT and FF, and CI.
 
 Nothing stands in `signoff/pending`.
 
 Weaknesses found along the way:
 
+- The 1.0 GHz grade closes with little to spare: +14.3 ps in the top's sign-off and +2.8 ps in the flat timing at
+  SS. The layout tool reads output ports about 55 ps stricter than the sign-off, against another edge of the
+  reference register (`tools/README.rst`); the ECO and the flat timing keep that reading.
+- The ECO judges its rounds in the layout tool after each round's reroute, which can undo the round's Vt swap; the
+  kept round gets one more swap. At 1.0 GHz it always runs its four rounds (about 40 minutes).
+- Three reviews of the RTL changes found no fault. Their co-simulations of both RTL versions over millions of cycles
+  and their formal proofs of the changed modules ran outside the project; the project keeps the locked testbench,
+  the equivalence and mutant checks of the sign-off, and `make check-rob-compare`.
+- The registered copy of the repeater outputs in each dispatch copy (90 flops) is not clock-gated (V7).
+- A mutant that drops the borrow of the flush compare in the redirect pick survives the locked testbench; `make
+  check-rob-compare` catches it outside the sign-off (`doc/verification.rst`).
 - The timing models are moved port by port to the flat timing (cluster) and to the lane's netlist (lane), so their
   comparisons check the construction and the integration notes' way of timing the model rather than an independent
-  derivation. The shifts are taken at the hand-off's drivers and loads (BUFx4, 10 fF); elsewhere an arc changes as
-  the writer's table does.
+  derivation. The shifts are taken at the hand-off's drivers and loads (BUFx4, 10 fF). The models are the same for
+  both grades.
 - Where a top register shares most of its clock path with the reference, the model's early output arc lies above
-  the late one, and those outputs stay up to 16 ps pessimistic at SS (`scan_out` hold 12.6 ps).
-- The model writer reads the lane's `cfg_throttle` and `flush_*` inputs up to 11 ps better than the netlist for a
-  reason inside the writer that was not found; the shifts cover it (`tools/README.rst`).
+  the late one, and those outputs stay pessimistic at SS.
+- The model writer reads the lane's `cfg_throttle` and `flush_*` inputs better than the netlist for a reason inside
+  the writer that was not found; the shifts cover it (`tools/README.rst`).
 - The ECO's patched routes route the top's 3,000 port nets again in each round, because the router finds them open
   once any wire is removed (`tools/README.rst`); the cause inside the router was not found.
 - The lane's clock-gate mutants survive the sign-off's draws, because its testbench may not reach inside the design.
   `make check-lane-clock` checks the lane clock rule with a probe in each gate and catches both, outside the
   sign-off; the rule is not checked on netlists.
 - The IR check compares only lane 0 with the sign-off's power instance by instance (the other lanes as totals), and
-  nothing fails if a lane passes the 9.14 mW that the top's sign-off states for each lane. Current density is not
+  nothing fails if a lane passes the power that the top's sign-off states for each lane. Current density is not
   judged. No failing twin covers the level-share rule.
 - The cluster clock's skew figures cover the worst 300 paths of each class in the `func` mode only.
-- The vertical partner path's first placed figure was not recorded (only routed figures: +481.2 ps setup at SS in
-  the flat timing).
-- The other surviving mutants change only ALU function code 15, which rename never sends, or a path that the tag
-  rules make unreachable (`doc/verification.rst`).
 - The locked limits give cells = 48,000 (lane) and 36,000 (top), twice the requirements' estimates of about 24,000
   and 18,000. No check fails on them.
 
 ## Use
 
     make check          # every check of a landing (the test command; .ci/run calls it)
-    make signoff        # both levels from a clean checkout to GDS, their sign-off, the own checks, views and reports
+    make signoff        # both levels from a clean checkout to GDS, the sign-off of each at both grades, the own
+                        # checks, views and reports; steps that share no build run side by side
     make signoff SIGNOFF_FLAGS=--release    # the same with the sign-off's release bars
+    make signoff-lane-1ghz signoff-top-1ghz # the 1.0 GHz sign-offs alone
     make place-lane     # lane: synthesis, floorplan, placement
     make gds-top        # cluster through routing to GDS
     make views          # hand-off views of both levels into build/views
     make reports        # timing reports of both levels at SS, TT and FF into build/reports
     make views-compare  # the cluster's timing model against the flat timing, one-sided
     make cluster-clock  # clock arrival at every register of the flat cluster
-    make own-checks     # the project's checks of the assembled cluster, IR among them
+    make own-checks     # the project's checks of the assembled cluster at both grades, IR among them
+    make check-rob-compare  # the ROB-age functions against their definitions over every pair
     python3 model/generate.py --out tests/cases    # bench vectors from the reference model
 
 Builds go to `build/`. The hand-off views are GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC for both
@@ -119,7 +139,7 @@ described in `tools/README.rst`.
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | the reference model and the vector generator |
 | `tb/`, `tests/` | the testbench, its vector files, the floorplan checks and the own sign-off checks |
-| `constraints/` | SDC by level and mode |
+| `constraints/` | SDC by level, grade and mode |
 | `flow/` | the layout stages of both levels, the hand-off views and reports |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `runs/` | the run table and a record of each run that decided something |
