@@ -176,8 +176,9 @@ more than 1 ps. ``make views-compare-bad`` times the models as the writer left t
 and fails on 24 of the 24 groups. ``make compare-lane-views`` holds the lane's models to the same rule against the
 lane's netlist at the three corners, and ``make compare-lane-views-bad`` shows it failing on the written ones.
 
-The table holds the worst slack of each group in ps, flat timing against the model, in the release run 031 (the
-same figures as run 028 on the build of commit abd584a).
+The table holds the worst slack of each group in ps, flat timing against the model, in the release run 031 of
+release 1.1 (the same figures as run 028 on the build of commit abd584a); release 2.0's comparison is run by its
+release run 035.
 
 .. list-table::
    :header-rows: 1
@@ -266,13 +267,16 @@ Clock and reset
 ``core_clk`` enters at the centre of the south edge. The port budgets assume that the cluster's registers switch
 together with those of rename, the register file and the load-store unit, so the chip's tree must deliver
 ``core_clk`` to the cluster's pin early by the mean insertion delay in ``ieu_insertion.txt``, the mean arrival at
-the top's registers. In the release run 031 it is 404.4 ps at SS, 304.0 ps at TT and 247.1 ps at FF. In the shift
-mode the scan shift clock arrives on the same pin (Clocking in :doc:`specification`).
+the top's registers. In release 2.0 the sign-off gives 452.6 ps at SS (run 034), the same for both grades, since
+they share one layout; ``ieu_insertion.txt`` gives each corner. Release 1.1 had 404.4 ps at SS, 304.0 ps at TT and
+247.1 ps at FF (run 031). In the shift mode the scan shift clock arrives on the same pin (Clocking in
+:doc:`specification`).
 
 ``make cluster-clock`` times the assembled cluster flat, top and lanes with their own extractions, and gives the
 clock arrival at each of its 32,394 registers (2,834 in the top and 3,695 in each lane), clock-gated ones included,
 and the skew that the worst paths of each class see. An arrival is taken midway between its early and late edge
-under the 5% derates. The figures are those of the release run 031, equal to those of run 029.
+under the 5% derates. The figures below are those of release 1.1 (run 031, equal to those of run 029); release
+2.0's come from ``make cluster-clock`` in its release run 035.
 
 .. list-table:: Clock arrival at the cluster's registers (ps)
    :header-rows: 1
@@ -376,8 +380,8 @@ constraints set no fanout limit, so the fanout rows stay empty. The skew include
 Status
 ------
 
-Every view of both levels and every report below was built by the release run 031 from a clean checkout of commit
-3a309db. The cluster's model reads no port group better than the flat timing, and the lane's models none better than
+The table below is release 1.1's: every view of both levels and every report in it was built by the release run 031
+from a clean checkout of commit 3a309db. Release 2.0's views and reports are built by its release run 035. The cluster's model reads no port group better than the flat timing, and the lane's models none better than
 the lane's netlist, in both modes at SS, TT and FF. The static IR drop per rail is the report of ``make check-ir``
 (:doc:`ir`).
 
