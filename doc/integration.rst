@@ -176,9 +176,9 @@ more than 1 ps. ``make views-compare-bad`` times the models as the writer left t
 and fails on 24 of the 24 groups. ``make compare-lane-views`` holds the lane's models to the same rule against the
 lane's netlist at the three corners, and ``make compare-lane-views-bad`` shows it failing on the written ones.
 
-The table holds the worst slack of each group in ps, flat timing against the model, in the release run 031 of
-release 1.1 (the same figures as run 028 on the build of commit abd584a); release 2.0's comparison is run by its
-release run 035.
+The table holds the worst slack of each group in ps, flat timing against the model, in the release run 035 of
+release 2.0, with the 900 MHz constraints; the models are the same for both grades, and at 1.0 GHz every setup figure
+of ``func`` is 111 ps smaller on both sides.
 
 .. list-table::
    :header-rows: 1
@@ -193,72 +193,73 @@ release run 035.
      - FF hold
    * - ``func``
      - dispatch in
-     - +20.6 / +20.1
-     - +33.9 / +33.4
-     - +157.2 / +156.7
-     - +21.2 / +20.7
-     - +230.3 / +229.8
-     - +11.6 / +11.1
+     - +130.5 / +130.0
+     - +27.2 / +26.7
+     - +226.1 / +225.6
+     - +19.3 / +18.8
+     - +275.7 / +275.2
+     - +10.9 / +10.4
    * - ``func``
      - register-file address out
-     - +23.0 / +22.5
-     - +179.0 / +178.5
-     - +137.0 / +136.5
-     - +135.2 / +134.7
-     - +199.5 / +199.0
-     - +107.3 / +106.8
+     - +113.8 / +113.3
+     - +96.7 / +96.2
+     - +196.8 / +196.3
+     - +72.9 / +72.4
+     - +241.3 / +240.8
+     - +57.6 / +57.1
    * - ``func``
      - register-file data in
-     - +82.3 / +81.8
-     - +86.6 / +86.1
-     - +246.9 / +246.4
-     - +52.1 / +51.7
-     - +337.8 / +337.3
-     - +31.5 / +31.0
+     - +132.8 / +132.3
+     - +59.5 / +59.0
+     - +279.2 / +278.7
+     - +33.3 / +32.9
+     - +360.9 / +360.3
+     - +13.1 / +12.6
    * - ``func``
      - result buses out
-     - +22.3 / +21.8
-     - +101.3 / +100.9
-     - +172.3 / +171.8
-     - +77.6 / +77.1
-     - +257.3 / +256.8
-     - +62.4 / +61.9
+     - +118.7 / +118.2
+     - +117.3 / +116.8
+     - +227.5 / +226.9
+     - +90.0 / +89.6
+     - +287.7 / +287.2
+     - +73.3 / +72.8
    * - ``func``
      - load results in
-     - +26.6 / +26.1
-     - +13.2 / +12.7
-     - +171.7 / +171.2
-     - +13.5 / +13.0
-     - +245.0 / +244.5
-     - +12.3 / +11.8
+     - +156.7 / +156.2
+     - +21.0 / +20.5
+     - +254.8 / +254.3
+     - +18.9 / +18.4
+     - +305.2 / +304.7
+     - +13.6 / +13.1
    * - ``func``
      - completion and redirect out
-     - +43.2 / +42.7
-     - +44.9 / +44.4
-     - +135.0 / +134.5
-     - +26.2 / +25.7
-     - +185.3 / +184.8
-     - +15.0 / +14.5
+     - +136.2 / +135.7
+     - +43.6 / +43.1
+     - +232.3 / +231.8
+     - +34.4 / +33.9
+     - +284.3 / +283.8
+     - +20.2 / +19.7
    * - ``shift``
      - ``scan_in``
-     - +5,469.0 / +5,468.5
-     - +37.9 / +37.4
-     - +5,589.6 / +5,589.1
-     - +26.4 / +25.9
-     - +5,659.4 / +5,658.9
-     - +13.6 / +13.1
+     - +5,616.4 / +5,615.9
+     - +39.2 / +38.7
+     - +5,722.7 / +5,722.2
+     - +22.3 / +21.8
+     - +5,776.4 / +5,775.9
+     - +11.0 / +10.5
    * - ``shift``
      - ``scan_out``
-     - +5,521.7 / +5,521.2
-     - +89.3 / +76.7
-     - +5,636.7 / +5,636.2
-     - +58.1 / +46.9
-     - +5,692.5 / +5,692.0
-     - +36.5 / +33.6
+     - +5,620.8 / +5,620.3
+     - +53.4 / +52.9
+     - +5,697.8 / +5,697.3
+     - +39.1 / +38.6
+     - +5,739.9 / +5,739.4
+     - +25.3 / +24.8
 
-Every group reads 0.4 to 0.5 ps worse in the model than flat, but the hold of ``scan_out``, which reads 12.6 ps worse
-at SS. The scan outputs leave the chains at top registers that share most of their clock path with the reference,
-so their early arc lies above their late one (`Timing models`_). The model's figures hold only at the hand-off's
+Every group reads 0.4 to 0.6 ps worse in the model than flat. In release 1.1 the hold of ``scan_out`` read 12.6 ps
+worse at SS, because those outputs left the chains at top registers that shared most of their clock path with the
+reference, so that their early arc lay above their late one (`Timing models`_). In release 2.0 it reads 0.5 ps
+worse, like the other groups; why the case is gone was not traced. The model's figures hold only at the hand-off's
 drivers and loads (BUFx4 and 10 fF). With other drivers and loads the change of each arc is the writer's nominal one.
 
 Clock and reset
@@ -267,16 +268,14 @@ Clock and reset
 ``core_clk`` enters at the centre of the south edge. The port budgets assume that the cluster's registers switch
 together with those of rename, the register file and the load-store unit, so the chip's tree must deliver
 ``core_clk`` to the cluster's pin early by the mean insertion delay in ``ieu_insertion.txt``, the mean arrival at
-the top's registers. In release 2.0 the sign-off gives 452.6 ps at SS (run 034), the same for both grades, since
-they share one layout; ``ieu_insertion.txt`` gives each corner. Release 1.1 had 404.4 ps at SS, 304.0 ps at TT and
-247.1 ps at FF (run 031). In the shift mode the scan shift clock arrives on the same pin (Clocking in
+the top's registers. In release 2.0 it is 452.5 ps at SS, 341.6 ps at TT and 278.3 ps at FF (release run 035), the
+same for both grades, since they share one layout. Release 1.1 had 404.4 ps, 304.0 ps and 247.1 ps (run 031). In the shift mode the scan shift clock arrives on the same pin (Clocking in
 :doc:`specification`).
 
 ``make cluster-clock`` times the assembled cluster flat, top and lanes with their own extractions, and gives the
-clock arrival at each of its 32,394 registers (2,834 in the top and 3,695 in each lane), clock-gated ones included,
+clock arrival at each of its 32,736 registers (3,176 in the top and 3,695 in each lane), clock-gated ones included,
 and the skew that the worst paths of each class see. An arrival is taken midway between its early and late edge
-under the 5% derates. The figures below are those of release 1.1 (run 031, equal to those of run 029); release
-2.0's come from ``make cluster-clock`` in its release run 035.
+under the 5% derates. The figures are those of the release run 035.
 
 .. list-table:: Clock arrival at the cluster's registers (ps)
    :header-rows: 1
@@ -286,41 +285,40 @@ under the 5% derates. The figures below are those of release 1.1 (run 031, equal
      - TT
      - FF
    * - mean, all registers
-     - 409.0
-     - 312.9
-     - 258.1
+     - 486.2
+     - 371.1
+     - 305.2
    * - earliest to latest, all registers
-     - 383.4 to 422.2
-     - 284.4 to 324.7
-     - 228.5 to 268.7
+     - 444.8 to 501.2
+     - 331.5 to 383.2
+     - 266.0 to 315.5
    * - spread, all registers
-     - 38.8
-     - 40.2
-     - 40.3
+     - 56.4
+     - 51.6
+     - 49.4
    * - mean of the top's registers
-     - 404.4
-     - 304.0
-     - 247.1
+     - 452.5
+     - 341.6
+     - 278.3
    * - widest spread inside one lane
-     - 20.6
-     - 18.4
-     - 17.5
+     - 15.1
+     - 13.0
+     - 11.5
    * - spread of the lanes' means
-     - 2.9
-     - 2.8
-     - 2.6
+     - 5.1
+     - 4.4
+     - 4.1
    * - the top's mean against the lanes' mean
-     - -5.0
-     - -9.7
-     - -12.1
+     - -37.3
+     - -32.7
+     - -29.8
 
-The lanes' registers switch 5 to 12 ps after the top's, and the eight lanes lie within 3 ps of one another because
-they share one layout. Paths from the top into a lane see that offset as a gain in setup and a loss in hold, and
-paths from a lane into the top the reverse. The largest skew on a worst path is on hold into a lane at FF (+23 ps,
-with 19 ps of slack left). Inside a lane and inside the top the skew averages within 10 ps either way, and the
-partner paths between lanes see 3 to 6 ps on large slack. The on-chip variation of the separate top and lane clock
-paths costs more than the skew itself, about 50 ps of setup at SS on a path between the levels, which the slack
-figures already include. The sign-off's own clock skew (34.4 ps at SS in release 1.1) is taken over the top's
+The lanes' registers switch 30 to 37 ps after the top's, against 5 to 12 ps in release 1.1, although the top's tree
+is balanced against the lanes' insertion delay from their written views with the lanes 15 ps ahead; the cause was
+not traced. Paths from the top into a lane see that offset as a gain in setup and a loss in
+hold (worst hold path into a lane at SS +40.6 ps of slack with +25.5 ps of skew), and paths from a lane into the top
+the reverse (worst setup path at SS +133.7 ps of slack at 900 MHz with -40.6 ps of skew). Inside a lane and inside
+the top the skew stays within 10 ps either way. The sign-off's own clock skew (21.4 ps at SS) is taken over the top's
 registers alone, with the lanes as their models.
 
 ``core_rst_n`` is synchronous to ``core_clk`` and active low. The cluster has no reset synchronizer, so the chip must

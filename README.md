@@ -51,6 +51,7 @@ run are in `runs/`, the table in `runs/runs.csv` and the recorded sign-off figur
 | SLVT share of cells | at most 28% | 16.86% of 228,578 cells | the same |
 | lane outline | about 2:1 at 54% | 58.75 x 115.56 um die (6,789 um2, goal at most 6,850), 54.8% | the same |
 | cluster outline | near square, channels at most 10 um | 315.14 x 272.43 um (1.16:1, 85,855 um2, goal at most 86,700), channels 9.82 and 4.32 um | the same |
+| top cell density | | 22.4% of the top's own rows (`check-top-routed`) | the same |
 | routing layers | M1 to M7 signal, M8 and M9 power | lane M2 to M6, top M2 to M7 | the same |
 | power, workload at TT | | 113.2 mW (lane 9.76 mW on its own run, 10.0 mW stated per lane) | 125.7 mW (lane 10.85 mW, 11.1 mW stated) |
 | static IR, lane's share at workload power | 0.6% (900 MHz), 0.7% (1.0 GHz) | 0.48% (VSS) | 0.54% (VSS) |
@@ -90,8 +91,12 @@ Weaknesses found along the way:
   comparisons check the construction and the integration notes' way of timing the model rather than an independent
   derivation. The shifts are taken at the hand-off's drivers and loads (BUFx4, 10 fF). The models are the same for
   both grades.
-- Where a top register shares most of its clock path with the reference, the model's early output arc lies above
-  the late one, and those outputs stay pessimistic at SS.
+- Where a top register shares most of its clock path with the reference, the model's early output arc can lie above
+  the late one, which kept `scan_out` hold 12.6 ps pessimistic at SS in release 1.1; in release 2.0 every group of the
+  model lies within 0.6 ps of the flat timing, and why that case is gone was not traced.
+- The lanes' registers switch 30 to 37 ps after the top's in the flat timing (5 to 12 ps in release 1.1), although
+  the top's tree is balanced against the lanes' written views with the lanes 15 ps ahead; why was not traced. Paths
+  from the lanes into the top carry that offset; it was not mended (`doc/integration.rst`).
 - The model writer reads the lane's `cfg_throttle` and `flush_*` inputs better than the netlist for a reason inside
   the writer that was not found; the shifts cover it (`tools/README.rst`).
 - The ECO's patched routes route the top's 3,000 port nets again in each round, because the router finds them open
