@@ -14,9 +14,9 @@ grades on the same layout in the working tree (run 034), which gave SIGNOFF PASS
 The run rebuilt the lane from synthesis to GDS with its views and their comparison, the cluster through routing and
 the ECO to GDS, ran the four sign-offs with the release bars, the floorplan check of the routed top, the hand-off
 views with their comparison and failing twins, the cluster's clock figures and the reports at SS, TT and FF, and
-then the project's own checks at both grades. Every layout figure that it had reported when this record was written
-equals that of run 034's build to the last digit; the ECO's rounds read -18.635, -4.535 and +1.564 ps after their
-swaps and reroutes as in run 034.
+then the project's own checks at both grades. Every layout figure that it reported equals that of run 034's build to
+the last digit: the ECO's rounds read -18.635, -4.535, +1.564 and +4.790 ps after their swaps as in run 034, kept
+round 2, and its last swap gave +1.564 ps in the layout tool's own reading.
 
 Verdicts
 --------
@@ -30,8 +30,23 @@ Verdicts
     lane views: no group reads better in the view than in the netlist by more than 1 ps
     lane views: the view reads 10 groups better than the netlist by more than 1 ps: cfg_* in func_ss max ...   (twin)
 
-The top's sign-offs, the views, the clock figures, the reports and the own checks were still running when this
-record was written.
+    PASS  lock         3 of 3 items passed (0 of 19 locked files are missing or changed)
+    PASS  levels       (ieu: build/signoff/ieu_lane/report.json says PASS)
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS ieu: 31 passed; not applicable: frozen, antenna, faults
+    PASS  levels       (ieu_1ghz: build/signoff/ieu_lane_1ghz/report.json says PASS)
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS ieu_1ghz: 31 passed; not applicable: frozen, antenna, faults
+    top floorplan: PASS (cell density 22.4% of the top's own rows)
+    views compare: no group reads better in the model than in the flat timing by more than 1 ps
+    views compare: the model reads 24 groups better than the flat timing by more than 1 ps: ...   (twin)
+    cluster clock: tests/cases/cluster_clock_truncated.tsv:4: unparsed line ...   (twin)
+
+All four reports say ``"release": true`` and list nothing as not run. ``ieu_1ghz``'s levels item names the lane's
+1.0 GHz run and its power counts the 11.1 mW that its configuration states for each lane (design review G4).
+Excerpts of the timing reports, the model comparison and the cluster clock figures are in
+``035-timing-reports-excerpt.txt``, ``035-views-compare.txt`` and ``035-cluster-clock.txt``. The own checks were still
+running when this record was written.
 
 Own checks
 ----------

@@ -41,3 +41,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 034-top-1ghz,2026-12-21,ieu,signoff slack at 1.0 GHz on the routed top before the ECO (first build),-50.6,,,0,,,,7732fa1
 034-top-1ghz,2026-12-21,ieu,signoff slack at 1.0 GHz on the routed top before the ECO (last build),-17.2,,,0,,,,5b5c75d
 034-top-1ghz,2026-12-21,ieu,signoff slack at 1.0 GHz after the ECO's first round (last build),19.6,0,7.7,0,,,,5b5c75d
+035-release-2.0,2026-12-21,ieu_lane,signoff (release) at 900 MHz,78.8,0,8.0,0,0,3479,23104,ab25e0e
+035-release-2.0,2026-12-21,ieu_lane,signoff (release) at 1.0 GHz,21.8,0,8.0,0,0,3479,23104,ab25e0e
+035-release-2.0,2026-12-21,ieu,signoff (release) at 900 MHz,125.3,0,8.5,0,0,5605,43746,ab25e0e
+035-release-2.0,2026-12-21,ieu,signoff (release) at 1.0 GHz,14.3,0,8.5,0,0,5605,43746,ab25e0e

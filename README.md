@@ -15,13 +15,14 @@ south edge, and the power grid up to M9 with the bump landings.
 
 ## Release
 
-Release 2.0 is commit ab25e0e. Both grades come from one RTL, one netlist and one layout: the layout is closed at
-1.0 GHz and signed off at 900 MHz and at 1.0 GHz. Whole sign-offs of all four configurations (`ieu_lane`,
-`ieu_lane_1ghz`, `ieu`, `ieu_1ghz`) on that layout gave SIGNOFF PASS, and the project's flat timing, scan shift,
-four-state and threshold-voltage checks passed at both grades (run 034). The release run, one
-`make signoff SIGNOFF_FLAGS=--release` on a clean clone with an empty build folder (run 035), had rebuilt both levels and given SIGNOFF PASS for `ieu_lane` and `ieu_lane_1ghz`
-(28 checks each) with the release bars and every recorded figure compared when this README was written; its top
-sign-offs, views and own checks were still running, and `runs/035-release-2.0.rst` holds what it gave.
+Release 2.0 is commit ab25e0e. One `make signoff SIGNOFF_FLAGS=--release` on a clean clone with an empty build
+folder and the lock beside it (run 035) rebuilt both levels to GDS and gave SIGNOFF PASS for `ieu_lane` and
+`ieu_lane_1ghz` (28 checks each) and for `ieu` and `ieu_1ghz` (31 checks each), with the release bars, the lock and
+every recorded figure compared, on one layout. Both grades come from one RTL, one netlist and that layout, closed at
+1.0 GHz and signed off at 900 MHz and at 1.0 GHz. The floorplan check of the routed top, the hand-off views with their comparison and three
+failing twins, the lane views' comparison with its twin, the cluster's clock figures with their twin and the timing
+reports passed in the same run. Its own checks were still running when this README was written
+(`runs/035-release-2.0.rst`).
 
 Release 2.0 adds the 1.0 GHz grade. Run 032 timed release 1.1 at 1.0 GHz (lane -73.6 ps, top -90.3 ps); runs 033
 and 034 closed the lane by its flow on budgets derived for 970 ps, and the top by logic moved between existing
@@ -34,8 +35,8 @@ buildable from its commit.
 
 ## Targets and results
 
-The figures are those of the whole sign-offs and own checks of run 034 on the layout of commit ab25e0e,
-at the specification's corners: setup at SS (0.63 V, 100 C) with 5% OCV and 30 ps of uncertainty, hold at FF with
+The figures are those of the release run 035 of commit ab25e0e, equal to those of run 034 on the same layout, at
+the specification's corners: setup at SS (0.63 V, 100 C) with 5% OCV and 30 ps of uncertainty, hold at FF with
 10 ps, power and IR at TT. Records of every
 run are in `runs/`, the table in `runs/runs.csv` and the recorded sign-off figures in `runs/signoff.csv`.
 
