@@ -45,16 +45,33 @@ Verdicts
 All four reports say ``"release": true`` and list nothing as not run. ``ieu_1ghz``'s levels item names the lane's
 1.0 GHz run and its power counts the 11.1 mW that its configuration states for each lane (design review G4).
 Excerpts of the timing reports, the model comparison and the cluster clock figures are in
-``035-timing-reports-excerpt.txt``, ``035-views-compare.txt`` and ``035-cluster-clock.txt``. The own checks were still
+``035-timing-reports-excerpt.txt``, ``035-views-compare.txt`` and ``035-cluster-clock.txt``. The IR check was still
 running when this record was written.
 
 Own checks
 ----------
 
-Not yet given by this run. Run 034 gave, on the same layout: SLVT share 16.86% of 228,578 cells, lane utilization
-54.78%, all 140 chains shifted, no unknown control sample after reset (0 of 440 and 0 of 528), and flat timing at SS
-of +113.8 ps (900 MHz) and +2.8 ps (1.0 GHz) in setup and +21.0 ps in hold, +8.0 ps of hold at FF. Its IR check was
-stopped unfinished to leave the cores to this run.
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result in this run
+   * - SLVT share, lane utilization
+     - 16.86% of 228,578 cells (limit 28%), 54.78%
+   * - scan shift
+     - all 140 chains (lane 230 or 231 flops, top 264 or 265)
+   * - four-state reset
+     - 0 unknown control samples of 440 (lane) and 528 (cluster)
+   * - flat timing, 900 MHz
+     - SS setup +113.8 ps, hold +21.0 ps; FF setup +240.9 ps, hold +8.0 ps
+   * - flat timing, 1.0 GHz
+     - SS setup +2.8 ps, hold +21.0 ps; FF setup +129.9 ps, hold +8.0 ps
+   * - flat timing, ``shift``
+     - passes
+   * - static IR, both grades
+     - still running when this record was written
+
+Each failing twin that had run failed as it must.
 
 What changed from release 1.1
 -----------------------------

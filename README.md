@@ -21,7 +21,8 @@ folder and the lock beside it (run 035) rebuilt both levels to GDS and gave SIGN
 every recorded figure compared, on one layout. Both grades come from one RTL, one netlist and that layout, closed at
 1.0 GHz and signed off at 900 MHz and at 1.0 GHz. The floorplan check of the routed top, the hand-off views with their comparison and three
 failing twins, the lane views' comparison with its twin, the cluster's clock figures with their twin and the timing
-reports passed in the same run. Its own checks were still running when this README was written
+reports passed in the same run. Its own checks of threshold-voltage share, scan shift, four-state reset and flat timing
+at both grades passed; its IR check at both grades was still running when this README was written
 (`runs/035-release-2.0.rst`).
 
 Release 2.0 adds the 1.0 GHz grade. Run 032 timed release 1.1 at 1.0 GHz (lane -73.6 ps, top -90.3 ps); runs 033
