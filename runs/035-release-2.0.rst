@@ -68,7 +68,11 @@ Own checks
      - SS setup +2.8 ps, hold +21.0 ps; FF setup +129.9 ps, hold +8.0 ps
    * - flat timing, ``shift``
      - passes
-   * - static IR, both grades
+   * - static IR, 900 MHz, flat at 1.25 times the workload
+     - VDD 13.07 mV (1.87%) at ``u_lane5/rebuffer1105``, VSS 10.58 mV (1.51%) at ``u_lane0/clkbuf_leaf_18__03735_``;
+       shares top 1.54% / 1.27% of 2.25%, lane 0.59% / 0.64% of 0.75%; the busiest lane draws 10.017 mW against the
+       10.0 mW that the top's sign-off states
+   * - static IR, 1.0 GHz
      - still running when this record was written
 
 Each failing twin that had run failed as it must.
