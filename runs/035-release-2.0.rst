@@ -45,8 +45,8 @@ Verdicts
 All four reports say ``"release": true`` and list nothing as not run. ``ieu_1ghz``'s levels item names the lane's
 1.0 GHz run and its power counts the 11.1 mW that its configuration states for each lane (design review G4).
 Excerpts of the timing reports, the model comparison and the cluster clock figures are in
-``035-timing-reports-excerpt.txt``, ``035-views-compare.txt`` and ``035-cluster-clock.txt``. The IR check was still
-running when this record was written.
+``035-timing-reports-excerpt.txt``, ``035-views-compare.txt`` and ``035-cluster-clock.txt``. The failing twin of the IR
+check was still running when this record was written.
 
 Own checks
 ----------
@@ -72,8 +72,9 @@ Own checks
      - VDD 13.07 mV (1.87%) at ``u_lane5/rebuffer1105``, VSS 10.58 mV (1.51%) at ``u_lane0/clkbuf_leaf_18__03735_``;
        shares top 1.54% / 1.27% of 2.25%, lane 0.59% / 0.64% of 0.75%; the busiest lane draws 10.017 mW against the
        10.0 mW that the top's sign-off states
-   * - static IR, 1.0 GHz
-     - still running when this record was written
+   * - static IR, 1.0 GHz, flat at 1.25 times the workload
+     - VDD 14.53 mV (2.08%) at ``u_lane5/rebuffer1105``, VSS 11.76 mV (1.68%); shares top 1.71% / 1.41% of 2.12%,
+       lane 0.65% / 0.71% of 0.88%; the busiest lane draws 11.130 mW against the 11.1 mW stated
 
 Each failing twin that had run failed as it must.
 

@@ -22,7 +22,7 @@ every recorded figure compared, on one layout. Both grades come from one RTL, on
 1.0 GHz and signed off at 900 MHz and at 1.0 GHz. The floorplan check of the routed top, the hand-off views with their comparison and three
 failing twins, the lane views' comparison with its twin, the cluster's clock figures with their twin and the timing
 reports passed in the same run. Its own checks of threshold-voltage share, scan shift, four-state reset and flat timing
-at both grades passed; its IR check passed at 900 MHz and was still running at 1.0 GHz when this README was written
+at both grades passed; its flat IR check passed at both grades; the check-ir-bad twin was still running when this README was written
 (`runs/035-release-2.0.rst`).
 
 Release 2.0 adds the 1.0 GHz grade. Run 032 timed release 1.1 at 1.0 GHz (lane -73.6 ps, top -90.3 ps); runs 033
@@ -58,7 +58,7 @@ run are in `runs/`, the table in `runs/runs.csv` and the recorded sign-off figur
 | power, workload at TT | | 113.2 mW (lane 9.76 mW on its own run, 10.0 mW stated per lane) | 125.7 mW (lane 10.85 mW, 11.1 mW stated) |
 | static IR, lane's share at workload power | 0.6% (900 MHz), 0.7% (1.0 GHz) | 0.48% (VSS) | 0.54% (VSS) |
 | static IR, top's share at workload power | 1.8% (900 MHz), 1.7% (1.0 GHz) | 1.23% (VDD) | 1.36% (VDD) |
-| static IR, assembled cluster, flat, 1.25 times the workload | 3% per rail | VDD 13.07 mV (1.87%) at `u_lane5/rebuffer1105`, VSS 10.58 mV (1.51%) at `u_lane0/clkbuf_leaf_18__03735_`; top share 1.54% of 2.25%, lane 0.64% of 0.75% | the release run's check was still running when this README was written |
+| static IR, assembled cluster, flat, 1.25 times the workload | 3% per rail | VDD 13.07 mV (1.87%) at `u_lane5/rebuffer1105`, VSS 10.58 mV (1.51%) at `u_lane0/clkbuf_leaf_18__03735_`; top share 1.54% of 2.25%, lane 0.64% of 0.75% | VDD 14.53 mV (2.08%) at `u_lane5/rebuffer1105`, VSS 11.76 mV (1.68%); top share 1.71% of 2.12%, lane 0.71% of 0.88% |
 | issues per cycle, sustained workload | 8 | 8.000 | 8.000 |
 | dispatch to issue, ready operands, no contention | at most 5 cycles | 3 | 3 |
 | clock at the top's registers, SS (sign-off) | | mean 452.6 ps, skew 21.4 ps; port registers within 11.1 ps of the mean | the same |
