@@ -267,6 +267,58 @@ check-rob-compare-bad:
 	@$(call rob_compare,rob_bad,$(UNIT_CHECKS)/rob_bad/ieu_pkg.sv); status=$$?; grep "ROB COMPARE" $(UNIT_CHECKS)/rob_bad/run.log; \
 	  [ $$status -ne 0 ] && grep -q "ROB COMPARE FAIL" $(UNIT_CHECKS)/rob_bad/run.log
 
+# A lone op on each dispatch slot after idle cycles, with its source announced only in its dispatch cycle, must
+# complete with the right result (design review R5). The failing twin loads the dispatch copies' registered copy of
+# the repeater outputs with slot 0 alone.
+.PHONY: check-lone-dispatch check-lone-dispatch-bad
+CLUSTER_RTL = tb/models/ICGx1_ASAP7_75t_L.sv $(LANE_SOURCES) $(filter-out $(LANE_SOURCES),$(TOP_SOURCES))
+lone_dispatch = mkdir -p $(UNIT_CHECKS)/$(1) && printf '%s\n' $(abspath $(2) tests/unit/lone_dispatch_tb.sv) > $(UNIT_CHECKS)/$(1)/files.f && \
+    (cd $(UNIT_CHECKS)/$(1) && $(subst {files},files.f,$(subst {top},lone_dispatch_tb,$(RTL_SIMULATOR))) > run.log 2>&1)
+
+check-lone-dispatch:
+	@$(call lone_dispatch,lone,$(CLUSTER_RTL)); status=$$?; grep "^lone dispatch\|LONE DISPATCH" $(UNIT_CHECKS)/lone/run.log; \
+	  [ $$status -eq 0 ] && grep -q "^LONE DISPATCH PASS" $(UNIT_CHECKS)/lone/run.log
+
+check-lone-dispatch-bad:
+	@mkdir -p $(UNIT_CHECKS)/lone_bad
+	@sed 's/\.enable(|slot_load)/.enable(slot_load[0])/' rtl/ieu_dispatch.sv > $(UNIT_CHECKS)/lone_bad/ieu_dispatch.sv
+	@! cmp -s rtl/ieu_dispatch.sv $(UNIT_CHECKS)/lone_bad/ieu_dispatch.sv || { echo "lone dispatch: no fault planted"; exit 1; }
+	@$(call lone_dispatch,lone_bad,$(filter-out rtl/ieu_dispatch.sv,$(CLUSTER_RTL)) $(UNIT_CHECKS)/lone_bad/ieu_dispatch.sv); status=$$?; \
+	  grep "^lone dispatch\|LONE DISPATCH" $(UNIT_CHECKS)/lone_bad/run.log; \
+	  [ $$status -ne 0 ] && grep -q "LONE DISPATCH FAIL" $(UNIT_CHECKS)/lone_bad/run.log
+
+# The cluster's RTL against release 2.0's (commit RELEASED_RTL, from the repository's history), co-simulated from
+# reset with the same random stimulus: every output port equal in every cycle. It covers the claim that an RTL change
+# keeps every port's cycle behaviour. The failing twin compares a copy whose dispatch copies load the registered copy
+# of the repeater outputs with slot 0 alone.
+.PHONY: check-release-compare check-release-compare-bad
+RELEASED_RTL ?= ab25e0e
+COMPARE_CYCLES ?= 200000
+released_rtl = rm -rf $(1) && mkdir -p $(1) && \
+    git cat-file -e $(RELEASED_RTL)^{commit} && \
+    for file in $(CLUSTER_RTL); do \
+      case $$file in rtl/*) git show $(RELEASED_RTL):$$file | sed 's/\bieu/rel_ieu/g' > $(1)/rel_$$(basename $$file) || exit 1;; esac; \
+    done
+release_compare = mkdir -p $(UNIT_CHECKS)/$(1) && \
+    printf '%s\n' +define+COMPARE_CYCLES=$(COMPARE_CYCLES) $(abspath $(2)) \
+      $$(for file in $(CLUSTER_RTL); do case $$file in rtl/*) echo $(abspath $(UNIT_CHECKS)/released)/rel_$$(basename $$file);; esac; done) \
+      $(abspath tests/unit/release_compare_tb.sv) > $(UNIT_CHECKS)/$(1)/files.f && \
+    (cd $(UNIT_CHECKS)/$(1) && $(subst {files},files.f,$(subst {top},release_compare_tb,$(RTL_SIMULATOR))) > run.log 2>&1)
+
+check-release-compare:
+	@$(call released_rtl,$(UNIT_CHECKS)/released) || { echo "release compare: no RTL of $(RELEASED_RTL)"; exit 1; }
+	@$(call release_compare,compare,$(CLUSTER_RTL)); status=$$?; grep "release compare\|RELEASE COMPARE" $(UNIT_CHECKS)/compare/run.log; \
+	  [ $$status -eq 0 ] && grep -q "^RELEASE COMPARE PASS" $(UNIT_CHECKS)/compare/run.log
+
+check-release-compare-bad:
+	@$(call released_rtl,$(UNIT_CHECKS)/released) || { echo "release compare: no RTL of $(RELEASED_RTL)"; exit 1; }
+	@mkdir -p $(UNIT_CHECKS)/compare_bad
+	@sed 's/\.enable(|slot_load)/.enable(slot_load[0])/' rtl/ieu_dispatch.sv > $(UNIT_CHECKS)/compare_bad/ieu_dispatch.sv
+	@! cmp -s rtl/ieu_dispatch.sv $(UNIT_CHECKS)/compare_bad/ieu_dispatch.sv || { echo "release compare: no fault planted"; exit 1; }
+	@$(call release_compare,compare_bad,$(filter-out rtl/ieu_dispatch.sv,$(CLUSTER_RTL)) $(UNIT_CHECKS)/compare_bad/ieu_dispatch.sv); status=$$?; \
+	  grep "release compare\|RELEASE COMPARE" $(UNIT_CHECKS)/compare_bad/run.log; \
+	  [ $$status -ne 0 ] && grep -q "RELEASE COMPARE FAIL" $(UNIT_CHECKS)/compare_bad/run.log
+
 # the small pictures of the routed layouts that the README shows
 .PHONY: pictures
 pictures:

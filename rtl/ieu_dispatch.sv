@@ -149,8 +149,19 @@ module ieu_dispatch
   end
 
   // The port compare of C0 is made in C0+1, between the slot register and a copy of the repeater outputs of C0,
-  // which keeps the compare off the dispatch pins' paths. An op that stays in a slot register is never read.
-  always_ff @(posedge clk) begin
+  // which keeps the compare off the dispatch pins' paths. An op that stays in a slot register is never read, and
+  // the copy is read only in the cycle after a slot loads. It serves every slot of this copy, so it loads when any
+  // of them loads: a lone op on any slot must see a tag that the repeaters drive only in its dispatch cycle.
+  logic port_wake_gated_clk;
+
+  ieu_clock_gate u_port_wake_gate (
+    .clk(clk),
+    .enable(|slot_load),
+    .test_enable(scan_en),
+    .gated_clk(port_wake_gated_clk)
+  );
+
+  always_ff @(posedge port_wake_gated_clk) begin
     port_wake_live_q <= wake_live;
     port_wake_tag_q <= wake_tag;
   end

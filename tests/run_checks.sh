@@ -43,6 +43,8 @@ step model python3 model/check_model.py
 step vectors vectors_current
 step lane-clock make check-lane-clock check-lane-clock-bad
 step rob-compare make check-rob-compare check-rob-compare-bad
+step lone-dispatch make check-lone-dispatch check-lone-dispatch-bad
+step release-compare make check-release-compare check-release-compare-bad
 step ieu-function signoff_step ci-ieu-function signoff/ieu.toml --only lock,design,bench,coverage,mutants
 step ieu-1ghz-function signoff_step ci-ieu-1ghz-function signoff/ieu_1ghz.toml --only lock,design
 step lane-function signoff_step ci-lane-function signoff/ieu_lane.toml --only lock,design
