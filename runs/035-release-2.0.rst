@@ -45,8 +45,12 @@ Verdicts
 All four reports say ``"release": true`` and list nothing as not run. ``ieu_1ghz``'s levels item names the lane's
 1.0 GHz run and its power counts the 11.1 mW that its configuration states for each lane (design review G4).
 Excerpts of the timing reports, the model comparison and the cluster clock figures are in
-``035-timing-reports-excerpt.txt``, ``035-views-compare.txt`` and ``035-cluster-clock.txt``. The failing twin of the IR
-check was still running when this record was written.
+``035-timing-reports-excerpt.txt``, ``035-views-compare.txt`` and ``035-cluster-clock.txt``.
+
+This run was not one clean run of one commit. The clone was made at d864dba and fast-forwarded to ab25e0e during the
+top's ECO, as said above. The failing twin of the IR check (``check-ir-bad``) had not finished when this record was
+written, and the session ended before it did, so its outcome is unknown. Release 2.1 is run from one commit with
+nothing changed in the clone, and its record is written after every twin has finished.
 
 Own checks
 ----------
@@ -76,7 +80,7 @@ Own checks
      - VDD 14.53 mV (2.08%) at ``u_lane5/rebuffer1105``, VSS 11.76 mV (1.68%); shares top 1.71% / 1.41% of 2.12%,
        lane 0.65% / 0.71% of 0.88%; the busiest lane draws 11.130 mW against the 11.1 mW stated
 
-Each failing twin that had run failed as it must.
+Each failing twin that finished failed as it must; the IR check's twin did not finish.
 
 What changed from release 1.1
 -----------------------------

@@ -22,8 +22,10 @@ every recorded figure compared, on one layout. Both grades come from one RTL, on
 1.0 GHz and signed off at 900 MHz and at 1.0 GHz. The floorplan check of the routed top, the hand-off views with their comparison and three
 failing twins, the lane views' comparison with its twin, the cluster's clock figures with their twin and the timing
 reports passed in the same run. Its own checks of threshold-voltage share, scan shift, four-state reset and flat timing
-at both grades passed; its flat IR check passed at both grades; the check-ir-bad twin was still running when this README was written
-(`runs/035-release-2.0.rst`).
+at both grades passed, and its flat IR check passed at both grades. The run was not one clean run of one commit:
+the clone was made at d864dba and fast-forwarded to ab25e0e while the top's ECO ran (the new commit changed only
+recorded figures). The failing twin of the IR check had not finished when the record and this README were written,
+and the session ended before it did, so its outcome is unknown (`runs/035-release-2.0.rst`).
 
 Release 2.0 adds the 1.0 GHz grade. Run 032 timed release 1.1 at 1.0 GHz (lane -73.6 ps, top -90.3 ps); runs 033
 and 034 closed the lane by its flow on budgets derived for 970 ps, and the top by logic moved between existing
