@@ -472,8 +472,10 @@ top and of all eight lanes switch together.
 
 Clock gates are used throughout, always through ``ieu_clock_gate``. There is one per queue entry write, one per
 pipeline register group, with the valid bits left on the ungated clock, one per late-bypass bus, which stops its data
-registers while the bus is idle, and one per lane. The lane gate sits inside the lane right after its clock pin, so
-the top's tree itself is never gated. When a lane's clock may stop is stated under Configuration in
+registers while the bus is idle, and one per lane. The registered copy of the repeater outputs in each dispatch
+copy is gated as a whole, valid bits included, and loads in any cycle in which a slot of that copy loads, because
+it is read only by the port compare of a slot in the cycle after that slot loaded. The lane gate sits inside the
+lane right after its clock pin, so the top's tree itself is never gated. When a lane's clock may stop is stated under Configuration in
 :doc:`interface`. In the shift mode ``scan_en`` holds every gate open.
 
 Reset
