@@ -16,7 +16,7 @@ synthesize = gatesyn tools/synth.tcl top=$(1) out=$(2) sdc=$(3) threads=$(SYNTHE
     "libs=$(SLOW_LIBERTY)" "sources=$(4)" $(5) > $(2)/1_synth.log 2>&1 || { tail -n 20 $(2)/1_synth.log; exit 1; }
 
 # $(call layout,SCRIPT,LOG)
-layout = laypnr -threads $(LAYOUT_THREADS) -exit -no_splash $(1) > $(2) 2>&1 || { tail -n 20 $(2); exit 1; }
+layout = LAYOUT_HOOKS=$(abspath tools/hooks/layout.tcl) laypnr -threads $(LAYOUT_THREADS) -exit -no_splash $(1) > $(2) 2>&1 || { tail -n 20 $(2); exit 1; }
 
 # $(call prove,TOP,WORK,NETLIST,STAGES,SOURCES,PARAMETERS)
 prove = EQ_LIBS="$(SLOW_LIBERTY)" EQ_PARAMETERS="$(6)" EQ_THREADS=$(EQUIVALENCE_THREADS) EQ_BUDGET=$(EQUIVALENCE_BUDGET_S) \
