@@ -60,6 +60,9 @@ set_output_delay {*}$outside -max 820 [get_ports cmp_*]
 set_output_delay {*}$outside -min 0 [get_ports cmp_*]
 
 # scan ports, used in shift only
+# scan_en is held low in this mode, as the cluster's functional constraints hold it, because it only changes between
+# shift and capture, never at speed; its paths and the chains' hold are timed in the shift mode instead.
+set_case_analysis 0 [get_ports scan_en]
 set_input_delay {*}$outside -max 500 [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max 820 [get_ports {scan_out[*]}]

@@ -22,6 +22,10 @@ set text [read $source]
 close $source
 set dropped [regsub -all -line {^set_driving_cell .*$} $text {} text]
 if {!$dropped} { error "views: no set_driving_cell found to leave out" }
+# and without the case analysis that holds scan_en low in func, so that the model keeps the scan_en arcs that the
+# top times in shift
+set held [regsub -all -line {^set_case_analysis .*scan_en.*$} $text {} text]
+if {!$held} { error "views: no case analysis on scan_en found to leave out" }
 set sdc [open $views/ieu_lane_func.sdc w]
 puts -nonewline $sdc $text
 close $sdc
