@@ -1,3 +1,7 @@
+# the workload's recording, which the lane's layout stages read
+ACTIVITY ?= build/activity
+ACTIVITY_VCD = $(ACTIVITY)/workload.vcd
+
 include tools/tools.mk
 include flow/top/top.mk
 include tests/signoff/checks.mk
@@ -11,7 +15,23 @@ LANE_PARAMS = $(if $(IQ_DEPTH),IQ_DEPTH=$(IQ_DEPTH))
 LANE_SOURCES = rtl/ieu_pkg.sv rtl/ieu_clock_gate.sv $(sort $(wildcard rtl/ieu_queue_*.sv)) rtl/ieu_issue_queue.sv \
     rtl/ieu_operand_stage.sv rtl/ieu_alu.sv rtl/ieu_result_driver.sv rtl/ieu_lane.sv
 LANE_SDC = constraints/ieu_lane_1ghz_func.sdc constraints/ieu_lane_shift.sdc
-COMMON_FLOW = flow/common/procs.tcl flow/common/grid.tcl flow/common/scan.tcl
+COMMON_FLOW = flow/common/procs.tcl flow/common/grid.tcl flow/common/scan.tcl tools/hooks/layout.tcl
+CLUSTER_RTL = tb/models/ICGx1_ASAP7_75t_L.sv $(LANE_SOURCES) $(filter-out $(LANE_SOURCES),$(TOP_SOURCES))
+
+# The sustained workload of the locked testbench on the RTL, recorded at the cluster's top level and at lane 0's
+# ports, whose recording the lane's layout stages weigh as power.
+LANE_ACTIVITY = ACTIVITY_VCD=$(abspath $(ACTIVITY_VCD)) ACTIVITY_SCOPE=activity_tb/bench/dut/u_lane0
+
+$(ACTIVITY_VCD): $(CLUSTER_RTL) tb/ieu_tb.sv tests/cases/workload.vec
+	mkdir -p $(ACTIVITY)
+	printf '%s\n' 'module activity_tb;' '  ieu_tb bench ();' '  initial begin' \
+	  '    $$dumpfile("$(abspath $@).new");' '    $$dumpvars(1, activity_tb.bench.dut);' \
+	  '    $$dumpvars(1, activity_tb.bench.dut.u_lane0);' '  end' 'endmodule' > $(ACTIVITY)/activity_tb.sv
+	printf '%s\n' $(abspath $(CLUSTER_RTL) tb/ieu_tb.sv $(ACTIVITY)/activity_tb.sv) > $(ACTIVITY)/files.f
+	$(subst {files},$(ACTIVITY)/files.f,$(subst {top},activity_tb,$(RTL_SIMULATOR))) +test=workload +period_ns=1.000 \
+	  > $(ACTIVITY)/run.log 2>&1 || { tail -n 20 $(ACTIVITY)/run.log; exit 1; }
+	grep -q "^BENCH PASS" $(ACTIVITY)/run.log || { echo "activity: the workload did not pass"; exit 1; }
+	mv $@.new $@
 
 .DELETE_ON_ERROR:
 .PHONY: all synth-lane floorplan-lane place-lane equivalence-lane check-floorplan check-floorplan-bad check-top-floorplan check-top-routed check-top-floorplan-bad clean FORCE
@@ -50,11 +70,11 @@ $(LANE)/2_floorplan.odb: $(LANE)/2_floorplan.stamp
 	$(call log_check,$(LANE)/2_floorplan.log)
 
 # placement, scan chains and repair
-$(LANE)/3_place.stamp: $(LANE)/2_floorplan.odb flow/lane/place.tcl flow/lane/modes.tcl $(COMMON_FLOW) $(LANE_SDC) FORCE
+$(LANE)/3_place.stamp: $(LANE)/2_floorplan.odb flow/lane/place.tcl flow/lane/modes.tcl $(COMMON_FLOW) $(LANE_SDC) $(ACTIVITY_VCD) FORCE
 	$(call stamp,$(TOOL_VERSIONS))
 
 $(LANE)/3_place.odb: $(LANE)/3_place.stamp
-	LANE_BUILD=$(LANE) $(call layout,flow/lane/place.tcl,$(LANE)/3_place.log)
+	LANE_BUILD=$(LANE) $(LANE_ACTIVITY) $(call layout,flow/lane/place.tcl,$(LANE)/3_place.log)
 	LANE_BUILD=$(LANE) LANE_MODE=shift $(call layout,flow/lane/modes.tcl,$(LANE)/3_place.shift.log)
 	$(call log_check,$(LANE)/3_place.log $(LANE)/3_place.shift.log)
 	@$(call log_excerpt,$(LANE)/3_place.log)
@@ -100,30 +120,33 @@ LANE_VIEWS = $(addprefix $(LANE)/views/ieu_lane_,ss.lib tt.lib ff.lib)
 COMPARE = $(LANE)/views/compare
 
 # clock tree from the lane's clock pin, repair in both modes at both corners
-$(LANE)/4_cts.stamp: $(LANE)/3_place.odb flow/lane/cts.tcl $(COMMON_FLOW) $(LANE_SDC) FORCE
+$(LANE)/4_cts.stamp: $(LANE)/3_place.odb flow/lane/cts.tcl $(COMMON_FLOW) $(LANE_SDC) $(ACTIVITY_VCD) FORCE
 	$(call stamp,$(TOOL_VERSIONS))
 
 $(LANE)/4_cts.odb: $(LANE)/4_cts.stamp
 	rm -f $(LANE)/4_cts.scenes.rpt
-	LANE_BUILD=$(LANE) $(call layout,flow/lane/cts.tcl,$(LANE)/4_cts.log)
+	LANE_BUILD=$(LANE) $(LANE_ACTIVITY) $(call layout,flow/lane/cts.tcl,$(LANE)/4_cts.log)
 	$(call log_check,$(LANE)/4_cts.log)
 	@$(call log_excerpt,$(LANE)/4_cts.log)
 	@cat $(LANE)/4_cts.clock.rpt $(LANE)/4_cts.scenes.rpt $(LANE)/4_cts.area.rpt $(LANE)/4_cts.vt.rpt
 
 $(LANE)/4_cts.chains.txt: $(LANE)/4_cts.odb
 
-# global and detailed routing, then an ECO only where the routed lane still has violations
-$(LANE)/5_route.stamp: $(LANE)/4_cts.odb flow/lane/route.tcl flow/lane/eco.tcl $(COMMON_FLOW) $(LANE_SDC) FORCE
+$(LANE)/5_route.stamp: $(LANE)/4_cts.odb flow/lane/route.tcl flow/lane/eco.tcl flow/lane/recover.tcl \
+    flow/lane/recover_finish.tcl flow/common/downsize.tcl $(COMMON_FLOW) $(LANE_SDC) $(ACTIVITY_VCD) FORCE
 	$(call stamp,$(TOOL_VERSIONS))
 
+# global and detailed routing, an ECO only where the routed lane still has violations, then the power recovery
 $(LANE)/final.def: $(LANE)/5_route.stamp
-	rm -f $(LANE)/5_route.scenes.rpt $(LANE)/6_eco.scenes.rpt
-	LANE_BUILD=$(LANE) $(call layout,flow/lane/route.tcl,$(LANE)/5_route.log)
+	rm -f $(LANE)/5_route.scenes.rpt $(LANE)/6_eco.scenes.rpt $(LANE)/7_recover.scenes.rpt
+	LANE_BUILD=$(LANE) $(LANE_ACTIVITY) $(call layout,flow/lane/route.tcl,$(LANE)/5_route.log)
 	LANE_BUILD=$(LANE) $(call layout,flow/lane/eco.tcl,$(LANE)/6_eco.log)
-	$(call log_check,$(LANE)/5_route.log $(LANE)/6_eco.log)
-	@$(call log_excerpt,$(LANE)/5_route.log $(LANE)/6_eco.log)
-	@cat $(LANE)/5_route.congestion.rpt $(LANE)/5_route.scenes.rpt $(LANE)/5_route.area.rpt
-	@grep -h "^eco: " $(LANE)/6_eco.log
+	LANE_BUILD=$(LANE) $(call layout,flow/lane/recover.tcl,$(LANE)/7_recover.log)
+	LANE_BUILD=$(LANE) $(call layout,flow/lane/recover_finish.tcl,$(LANE)/7_recover.finish.log)
+	$(call log_check,$(LANE)/5_route.log $(LANE)/6_eco.log $(LANE)/7_recover.log $(LANE)/7_recover.finish.log)
+	@$(call log_excerpt,$(LANE)/5_route.log $(LANE)/6_eco.log $(LANE)/7_recover.log)
+	@cat $(LANE)/5_route.congestion.rpt $(LANE)/5_route.scenes.rpt $(LANE)/5_route.area.rpt $(LANE)/7_recover.rpt
+	@grep -h "^eco: \|^recover: " $(LANE)/6_eco.log $(LANE)/7_recover.log
 
 $(LANE)/final.odb $(LANE)/final.v: $(LANE)/final.def
 
@@ -271,7 +294,6 @@ check-rob-compare-bad:
 # complete with the right result (design review R5). The failing twin loads the dispatch copies' registered copy of
 # the repeater outputs with slot 0 alone.
 .PHONY: check-lone-dispatch check-lone-dispatch-bad
-CLUSTER_RTL = tb/models/ICGx1_ASAP7_75t_L.sv $(LANE_SOURCES) $(filter-out $(LANE_SOURCES),$(TOP_SOURCES))
 lone_dispatch = mkdir -p $(UNIT_CHECKS)/$(1) && printf '%s\n' $(abspath $(2) tests/unit/lone_dispatch_tb.sv) > $(UNIT_CHECKS)/$(1)/files.f && \
     (cd $(UNIT_CHECKS)/$(1) && $(subst {files},files.f,$(subst {top},lone_dispatch_tb,$(RTL_SIMULATOR))) > run.log 2>&1)
 

@@ -11,6 +11,19 @@ proc flow_sdc {level mode} {
     return $constraints/${level}_$mode.sdc
 }
 
+# Settings of the layout tool that are not OpenROAD's own come from the hook file that the make include names.
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} { source $::env(LAYOUT_HOOKS) }
+
+# Repairs and placement weigh the power of the sustained workload, recorded at the level's ports (ACTIVITY_VCD,
+# ACTIVITY_SCOPE), beside area and slack. A stage that asks for it stops where the recording or the hook is missing.
+proc price_power {} {
+    if {![info exists ::env(ACTIVITY_VCD)] || ![file exists $::env(ACTIVITY_VCD)]} {
+        error "price_power: no workload recording (ACTIVITY_VCD)"
+    }
+    if {[info commands hook_price_power] eq ""} { error "price_power: the layout hooks give no hook_price_power" }
+    hook_price_power $::env(ACTIVITY_VCD) $::env(ACTIVITY_SCOPE)
+}
+
 # kit views: LVT and SLVT cells, slow corner
 proc read_kit {} {
     global platform

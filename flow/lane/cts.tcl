@@ -26,6 +26,7 @@ set_mode func
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_dont_use {DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
+price_power
 
 # every port meets a buffer of its own, near its pin
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
@@ -34,10 +35,12 @@ detailed_placement
 # the tree is routed on M4 to M6, and M5 has far less resistance than the platform's clock estimate
 set_wire_rc -clock -layer M5
 
-# skew is bounded because sign-off holds the port registers to 30 ps of the mean arrival
+# Skew is bounded because sign-off holds the port registers to 30 ps of the mean arrival. The tree is built
+# without reading the data paths: at 1.0 GHz a timing-driven tree split its leaves for skew on purpose and took 597
+# buffers against 373, for 0.10 mW more at the workload (run 036).
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -balance_levels -max_skew 25
+    -balance_levels -max_skew 25 -no_timing
 report_cts -out_file $build/4_cts.tree.rpt
 
 # port delays now count from the mean arrival of the built tree

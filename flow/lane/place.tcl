@@ -10,6 +10,7 @@ read_sdc [flow_sdc ieu_lane func]
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_dont_use {DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
+price_power
 
 # first placement, for the scan chains
 set density 0.64

@@ -26,6 +26,7 @@ set_mode func
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use {DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
+price_power
 
 # the lane routes on M2 to M6 only, the top's M7 passes over it
 set_routing_layers -signal M2-M6 -clock M4-M6
