@@ -195,7 +195,8 @@ check-ir-grade:
 	  --sources $(CHECK_INPUTS)/top.sources.toml $(IR_SHARES.$(IR_GRADE)) || status=1; \
 	exit $$status
 
-# one source point a rail, a load derated to 0.8 as the check's own load once was, and a dump without lane 5
+# one source point a rail, a load derated to 0.8 as the check's own load once was, a lane power stated too low, and
+# a dump without lane 5
 check-ir-bad: checks-inputs
 	@$(CHECKS_MAKE) CHECK_SNAPSHOT=keep $(IR_WORK)/power/top.tsv
 	@mkdir -p $(CHECKS)/bad
@@ -204,6 +205,12 @@ check-ir-bad: checks-inputs
 	  status=$$?; cat $(CHECKS)/bad/ir_power.log; \
 	  [ $$status -ne 0 ] && grep -q "^IR POWER FAIL" $(CHECKS)/bad/ir_power.log && \
 	  grep -q "^top: the shortfall passes" $(CHECKS)/bad/ir_power.log
+	@python3 $(CHECK_SCRIPTS)/ir_report.py compare --power $(IR_WORK)/power \
+	  --signoff-top $(IR_SIGNOFF_TOP.$(IR_GRADE)) --signoff-lane $(IR_SIGNOFF_LANE.$(IR_GRADE)) \
+	  --signoff-config tests/cases/ir_low_lane_power.toml > $(CHECKS)/bad/ir_stated.log 2>&1; \
+	  status=$$?; cat $(CHECKS)/bad/ir_stated.log; \
+	  [ $$status -ne 0 ] && grep -q "^IR POWER FAIL" $(CHECKS)/bad/ir_stated.log && \
+	  grep -q "draw more than the 5 mW that the top's sign-off states" $(CHECKS)/bad/ir_stated.log
 	@python3 $(CHECK_SCRIPTS)/ir_report.py grid $(IR_LAYOUT) --work $(CHECKS)/bad/ir --power $(IR_WORK)/power \
 	  --sources tests/cases/ir_bad.sources.toml --method flat > $(CHECKS)/bad/ir.log 2>&1; status=$$?; \
 	  cat $(CHECKS)/bad/ir.log; \
@@ -216,3 +223,28 @@ check-ir-bad: checks-inputs
 	  rm -f $(CHECKS)/bad/ir_lane5.vcd; cat $(CHECKS)/bad/ir_lane.log; \
 	  [ $$status -ne 0 ] && grep -q "only 0.0% of the pins have activity from activity_tb/bench/dut/u_lane5" \
 	  $(CHECKS)/bad/ir_lane.log
+
+# Power by clock network, registers, logic by unit and leakage by threshold voltage, for the lane's and the top's
+# sign-off runs of a grade and for each lane and the top's cells in the flat analysis (seed 1 of the IR check's
+# workload). The sign-off columns take each instance's class and unit from the flat analysis of the same layout.
+BREAKDOWN = $(CHECKS)/breakdown/$(IR_GRADE)
+breakdown_session = BREAKDOWN_DEF=$(1) BREAKDOWN_SDC=$(2) BREAKDOWN_SPEF=$(3) BREAKDOWN_VCD=$(IR_WORK)/activity/seed1/workload.vcd \
+    BREAKDOWN_SCOPE=activity_tb/bench/dut$(4) BREAKDOWN_OUT=$(5) openroad -threads 4 -no_splash -exit flow/views/power_breakdown.tcl
+
+.PHONY: power-breakdown
+power-breakdown: checks-inputs
+	@$(CHECKS_MAKE) CHECK_SNAPSHOT=keep $(IR_WORK)/power/top.tsv
+	@mkdir -p $(BREAKDOWN)
+	@for lane in 0 1 2 3 4 5 6 7; do \
+	  ( $(call breakdown_session,$(CHECK_INPUTS)/lane.def,$(IR_LANE_SDC.$(IR_GRADE)),$(CHECK_INPUTS)/lane_tt.spef,/u_lane$$lane,$(BREAKDOWN)/u_lane$$lane.tsv) \
+	    > $(BREAKDOWN)/u_lane$$lane.log 2>&1 || echo u_lane$$lane >> $(BREAKDOWN)/failed ) & \
+	done; \
+	BREAKDOWN_LANE_LEF=$(CHECK_INPUTS)/lane.lef BREAKDOWN_LANE_PINS_LIB=$(IR_WORK)/power/lane_pins.lib \
+	  $(call breakdown_session,$(CHECK_INPUTS)/top.def,$(IR_TOP_SDC.$(IR_GRADE)),$(CHECK_INPUTS)/top.spef,,$(BREAKDOWN)/top.tsv) \
+	  > $(BREAKDOWN)/top.log 2>&1 || echo top >> $(BREAKDOWN)/failed; wait; \
+	if [ -s $(BREAKDOWN)/failed ]; then echo "breakdown: failed for $$(cat $(BREAKDOWN)/failed)"; rm -f $(BREAKDOWN)/failed; exit 1; fi
+	python3 flow/views/power_breakdown.py --out $(BREAKDOWN)/lanes.txt \
+	  "lane run=$(IR_SIGNOFF_LANE.$(IR_GRADE))@$(BREAKDOWN)/u_lane0.tsv" \
+	  $(foreach lane,0 1 2 3 4 5 6 7,"flat u_lane$(lane)=$(BREAKDOWN)/u_lane$(lane).tsv")
+	python3 flow/views/power_breakdown.py --out $(BREAKDOWN)/top.txt \
+	  "top run=$(IR_SIGNOFF_TOP.$(IR_GRADE))@$(BREAKDOWN)/top.tsv" "flat top=$(BREAKDOWN)/top.tsv"

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import json
 import math
 import os
 import pathlib
@@ -199,6 +200,24 @@ def compare(arguments):
         busiest = max(lanes, key=lanes.get)
         lines.append(f"lanes: the busiest, {busiest}, draws {1e3 * lanes[busiest]:.3f} mW, the top's sign-off "
                      f"counts {stated:g} mW for each lane")
+        # the stated power bounds every lane of the flat analysis (design review R1)
+        over = sorted(lane for lane, watts in lanes.items() if 1e3 * watts > stated)
+        if over:
+            lines.append(f"lanes: {', '.join(over)} draw more than the {stated:g} mW that the top's sign-off states "
+                         "for each lane")
+            failed = True
+        # the flat total at this load against the top's sign-off figure, from the report beside its power run
+        report = pathlib.Path(arguments.signoff_top).parent.parent / "report.json"
+        require(report)
+        figure = json.loads(report.read_text()).get("figures", {}).get("power_mw")
+        if not isinstance(figure, (int, float)):
+            sys.exit(f"ir: {report} gives no power_mw figure")
+        flat_total = 1e3 * (top_total + sum(lanes.values()))
+        lines.append(f"cluster: the flat total {flat_total:.3f} mW at {arguments.derate:g} times the workload, "
+                     f"{figure:.3f} mW in the top's sign-off")
+        if flat_total > figure:
+            lines.append("cluster: the flat total passes the top's sign-off figure")
+            failed = True
     lines.append("IR POWER FAIL" if failed else "IR POWER PASS")
     (pathlib.Path(arguments.power) / f"compare{'' if arguments.derate == 1.0 else '.derated'}.rpt").write_text(
         "\n".join(lines) + "\n")
