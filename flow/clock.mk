@@ -24,11 +24,16 @@ $(CLOCK_DIR)/cluster_clock.txt: $(CLOCK_TABLES) flow/views/cluster_clock.py
 cluster-clock: $(CLOCK_DIR)/cluster_clock.txt
 	@cat $<
 
-# a table cut off in the middle of a line, after two whole ones
-cluster-clock-bad: $(CLOCK_DIR)/cluster_clock_ss.tsv $(CLOCK_DIR)/cluster_clock_tt.tsv
+# a table cut off in the middle of a line, after two whole ones, and the tables against the aim of release 2.0,
+# which put the lanes 15 ps ahead
+cluster-clock-bad: $(CLOCK_TABLES)
 	@mkdir -p $(CLOCK_DIR)/bad
 	@python3 flow/views/cluster_clock.py --table ss $(CLOCK_DIR)/cluster_clock_ss.tsv \
 	  --table tt $(CLOCK_DIR)/cluster_clock_tt.tsv --table ff tests/cases/cluster_clock_truncated.tsv \
 	  --out $(CLOCK_DIR)/bad/cluster_clock.txt > $(CLOCK_DIR)/bad/cluster_clock.log 2>&1; status=$$?; \
 	  cat $(CLOCK_DIR)/bad/cluster_clock.log; \
 	  [ $$status -ne 0 ] && grep -q "^cluster clock: .*unparsed line" $(CLOCK_DIR)/bad/cluster_clock.log
+	@python3 flow/views/cluster_clock.py $(foreach corner,$(VIEWS_CORNERS),--table $(corner) $(CLOCK_DIR)/cluster_clock_$(corner).tsv) \
+	  --aim-ps 15 --out $(CLOCK_DIR)/bad/cluster_clock_aim.txt > $(CLOCK_DIR)/bad/cluster_clock_aim.log 2>&1; status=$$?; \
+	  cat $(CLOCK_DIR)/bad/cluster_clock_aim.log; \
+	  [ $$status -ne 0 ] && grep -q "^cluster clock: the lanes' offset at SS, .* from its aim of +15.0 ps" $(CLOCK_DIR)/bad/cluster_clock_aim.log

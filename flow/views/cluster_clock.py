@@ -100,6 +100,7 @@ def summary(corner, period, registers, edges, paths):
     lanes = [arrival for group in GROUPS[1:] for arrival in registers[group]]
     spreads = {group: max(registers[group]) - min(registers[group]) for group in GROUPS[1:]}
     widest = max(spreads, key=spreads.get)
+    offset = statistics.fmean(registers["top"]) - statistics.fmean(lanes)
     lines = [f"{corner}: core_clk {period:.0f} ps, clock arrival at the register clock pins in ps",
              f"{'':<22} {'count':>7} {'min':>8} {'mean':>8} {'max':>8} {'spread':>8}",
              row("all registers", everything),
@@ -107,7 +108,7 @@ def summary(corner, period, registers, edges, paths):
     lines += [row(group, registers[group]) for group in GROUPS[1:]]
     lines += [f"lane against lane: the lanes' means lie within {max(lane_means.values()) - min(lane_means.values()):.1f} ps",
               f"inside a lane: widest spread {spreads[widest]:.1f} ps ({widest})",
-              f"top mean against the lanes' mean: {statistics.fmean(registers['top']) - statistics.fmean(lanes):+.1f} ps",
+              f"top mean against the lanes' mean: {offset:+.1f} ps",
               f"derated edges over all registers: earliest early {min(early for early, _ in edges):.1f} ps, "
               f"latest late {max(late for _, late in edges):.1f} ps",
               "",
@@ -122,13 +123,16 @@ def summary(corner, period, registers, edges, paths):
             figures = [tenths(value) for value in (worst[1], worst[2], min(skews), statistics.fmean(skews), max(skews))]
             lines.append(f"{kind:<14} {check:<6} {len(items):>5} {worst[0]:>8.1f} {figures[0]:>+7.1f} {figures[1]:>+8.1f} "
                          f"{figures[2]:>+7.1f} {figures[3]:>+7.1f} {figures[4]:>+7.1f}")
-    return lines
+    return lines, offset
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--table", nargs=2, action="append", default=[], metavar=("CORNER", "TSV"))
     parser.add_argument("--out", required=True)
+    parser.add_argument("--aim-ps", type=float, default=-30.0,
+                        help="top's registers minus the lanes' at SS; negative where the lanes switch later")
+    parser.add_argument("--tolerance-ps", type=float, default=12.0)
     arguments = parser.parse_args()
     tables = dict(arguments.table)
     for corner in CORNERS:
@@ -139,15 +143,23 @@ def main():
         fail(f"unknown corner {unknown[0]}")
 
     lines = []
+    offsets = {}
     for corner in CORNERS:
-        lines += summary(corner, *read_table(corner, tables[corner]))
+        text, offsets[corner] = summary(corner, *read_table(corner, tables[corner]))
+        lines += text
         lines.append("")
+    missed = abs(offsets["ss"] - arguments.aim_ps) > arguments.tolerance_ps
+    lines += [f"lane offset at SS: {offsets['ss']:+.1f} ps against an aim of {arguments.aim_ps:+.1f} ps, "
+              f"{'outside' if missed else 'within'} {arguments.tolerance_ps:g} ps", ""]
     lines += ["Arrivals are taken midway between the early and the late edge, derated by 5% each way. The skew is",
               "capture minus launch of those arrivals (positive helps setup and costs hold), at the worst path and",
               "over the class. The checked skew of the worst path takes the late launch and the early capture for",
               "setup, the reverse for hold, and adds the reconvergence credit, as its check does."]
     with open(arguments.out, "w") as file:
         file.write("\n".join(lines) + "\n")
+    if missed:
+        fail(f"the lanes' offset at SS, {offsets['ss']:+.1f} ps, lies more than {arguments.tolerance_ps:g} ps from "
+             f"its aim of {arguments.aim_ps:+.1f} ps")
 
 
 if __name__ == "__main__":
