@@ -264,9 +264,13 @@ The faster grade leaves 1,000 - 30 = 970 ps for each boundary path, 111 ps less,
 stay the specification's in picoseconds. The release 1.1 lane, timed against its 900 MHz budgets at 1.0 GHz, missed
 on its result, issue and register-file outputs and on its flush and throttle inputs, and the top missed on the
 far ends of the same paths (run 032). The budgets below give each share what the layouts showed it can reach. The
-lane's outputs that end far away in the top (completion events, issued tags, register-file addresses and the scan
-outputs in ``func``) are held to 150 to 170 ps after the clock, which the lane meets with a register beside the pin
-and a strong output buffer, and the top takes the rest. The flush and throttle inputs give the lane the longer
+lane's outputs that end far away in the top (completion events, issued tags and register-file addresses) are held
+to 150 to 170 ps after the clock, which the lane meets with a register beside the pin and a strong output buffer,
+and the top takes the rest. The scan outputs are the exception. A chain ends on whatever register the stitching
+puts last, often a queue entry deep in the lane, and the lane's own timing report read -11.1 ps against a 180 ps
+share at SS (run 036), while the top's wire from the lane pin to the cluster's ``scan_out`` pin took 123 ps of its
+210 ps. The scan outputs therefore get 190 ps in the lane and 170 ps in the top. Both levels hold ``scan_en`` low in
+``func``, so the chain links themselves are timed only in ``shift``. The flush and throttle inputs give the lane the longer
 share, because their logic inside the lane (the kill compare over all entries and the credit count) is deeper than
 the top's broadcast. The 900 MHz budgets above stay in force for the 900 MHz sign-off of the same layout, and every
 1.0 GHz budget is at least as tight once the period is counted.
@@ -378,10 +382,10 @@ the top's broadcast. The 900 MHz budgets above stay in force for the 900 MHz sig
      - output 820
    * - chain end to ``scan_out`` port
      - ``scan_out`` out
-     - 150
-     - 210
+     - 190
+     - 170
      - 610
-     - output 820
+     - output 780
    * - scan inputs in ``func``
      - ``scan_in``, ``scan_en``
      -

@@ -85,7 +85,7 @@ output_ns = [0.0, 0.820]
 name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.500]
-output_ns = [0.0, 0.820]
+output_ns = [0.0, 0.780]
 [[timing.port]]
 name = "*"
 modes = ["shift"]
