@@ -3,6 +3,7 @@ set build $root/build/ieu
 if {[info exists ::env(TOP_BUILD)]} { set build [file normalize $::env(TOP_BUILD)] }
 source $root/flow/common/procs.tcl
 source $root/flow/top/routing.tcl
+source $root/flow/common/downsize.tcl
 
 # kit and lane views, slow and fast corners
 foreach lef {asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef} {
@@ -108,6 +109,14 @@ proc eco_round {} {
         set_dont_touch [get_nets {clock_root clock_trunk_* clock_spine_* clock_lanes_*}]
         set ::enable_repair 0
     }
+    # The first round also sizes down the cells whose paths leave more than 25 ps, as the lane's recovery stage
+    # does, so that their nets are routed with the round's own.
+    if {$::recover_power} {
+        set floor [expr {min(0.0, [sta::time_sta_ui [sta::worst_slack_cmd max]]) - 0.5}]
+        set smaller [downsize_cells 25.0 $floor {*xp*_ASAP7* *x1p*_ASAP7*}]
+        puts "eco: [llength $smaller] cells sized down"
+        set ::recover_power 0
+    }
     # Rerouted nets come back longer than their first routes: run 021 left two pins 1 to 14 ps over the slew limit
     # at SS. Limits are repaired on the extracted wires with 10% in hand, ahead of timing.
     repair_design -slew_margin 10 -cap_margin 10
@@ -193,8 +202,9 @@ proc swap_vt {target} {
     puts "eco: $swapped cells swapped to SLVT"
 }
 
-set setup_target 15.0
-# a higher target from the environment makes the rounds go on, to see how far a further round moves slack
+# The router's timer reads the output ports some 55 ps stricter than the sign-off's (run 034), so the setup target
+# is met slack on its reading; a higher target from the environment makes the rounds go on.
+set setup_target 0.0
 if {[info exists ::env(ECO_SETUP_TARGET)]} { set setup_target $::env(ECO_SETUP_TARGET) }
 
 if {!$finish} {
@@ -202,32 +212,50 @@ if {!$finish} {
     puts "eco: routed top at setup $setup ps, hold $hold ps, $slew pins over the slew limit"
     report_checks -path_delay min_max -group_path_count 20 -digits 1 > $build/6_eco.before.rpt
 
-    # At most four rounds, only while the routed top is short of its targets. A full reroute moves slack by up to
-    # 25 ps either way, so the best round is kept.
-    set hold_target 10.0
+    # A round swaps the late cells to SLVT first, which keeps every wire, and is done if that meets every target.
+    # Only hold, limits and what the swap leaves short take a repair, whose reroute moves the port paths by up to
+    # 25 ps either way, since the port nets are routed again with it. Rounds stop once one gains under 1 ps on the
+    # best so far, and the best is kept.
+    set hold_target 6.0
     set round 0
     set enable_repair 1
+    set recover_power 1
     set best_score -1e9
-    # The Vt swap comes first in each round, since it keeps every wire; a repair ahead of it, rerouted, took the top
-    # of run 034 from -45 to -103 ps before the swap brought it back to -41 ps.
-    while {($setup < $setup_target || $hold < $hold_target || $slew > 0 || $enable_repair) && $round < 4} {
+    set stop "four rounds run"
+    while {$round < 4} {
         incr round
         if {$setup < $setup_target} {
-            swap_vt [expr {$setup_target + 5}]
+            swap_vt [expr {$setup_target + 20}]
             lassign [routed_slack] setup hold slew
             puts "eco: round $round after the Vt swap at setup $setup ps, hold $hold ps, $slew pins over the slew limit"
+        }
+        set score [expr {min($setup - $setup_target, $hold - $hold_target) - ($slew > 0 ? 1000 : 0)}]
+        if {$score >= 0 && !$enable_repair} {
+            file copy -force $build/final.odb $build/6_eco.round$round.odb
+            set best $build/6_eco.round$round.odb
+            set stop "round $round met every target after its Vt swap, with no repair to route"
+            break
         }
         eco_round
         lassign [routed_slack] setup hold slew
         puts "eco: round $round at setup $setup ps, hold $hold ps, $slew pins over the slew limit"
         set score [expr {min($setup - $setup_target, $hold - $hold_target) - ($slew > 0 ? 1000 : 0)}]
         file copy -force $build/final.odb $build/6_eco.round$round.odb
-        if {$score > $best_score} {
+        set gain [expr {$score - $best_score}]
+        if {$gain > 0} {
             set best_score $score
             set best $build/6_eco.round$round.odb
         }
+        if {$score >= 0} {
+            set stop "round $round met every target after its repair"
+            break
+        }
+        if {$round > 1 && $gain < 1.0} {
+            set stop "round $round gained under 1 ps on the best round"
+            break
+        }
     }
-    puts "eco: best round [file tail $best]"
+    puts "eco: stop: $stop; best round [file tail $best]"
     set file [open $build/6_eco.best w]
     puts $file $best
     close $file
@@ -239,7 +267,7 @@ if {!$finish} {
 # every wire.
 lassign [routed_slack] setup hold slew
 if {$setup < $setup_target} {
-    swap_vt [expr {$setup_target + 5}]
+    swap_vt [expr {$setup_target + 20}]
     lassign [routed_slack] setup hold slew
 }
 puts "eco: final at setup $setup ps, hold $hold ps, $slew pins over the slew limit"

@@ -39,8 +39,10 @@ set_global_routing_layer_adjustment M2-M7 0.25
 set trunk [get_cells {clock_root_buffer clock_foot_* clock_middle_* clock_tap_*}]
 set_dont_touch $trunk
 
-# congestion is judged first: global routing stops on any overflow
-global_route -congestion_report_file $build/5_route.congestion.rpt -verbose
+# Global routing leaves a few hundred gcell edges short near the east late-bypass copy, which detailed routing
+# clears (run 036: 3.7% of the die above what detailed routing fills with ease, no marker after 137 s), so the
+# route is taken with its overflow and detailed routing must end clean.
+global_route -congestion_report_file $build/5_route.congestion.rpt -verbose -allow_congestion
 estimate_parasitics -global_routing
 foreach mode {func shift} {
     read_sdc -mode $mode [flow_sdc ieu $mode]
@@ -54,9 +56,13 @@ report_stage $build/5_1_groute
 # rebuffered 7,500 of them as long wires, so setup and limits are judged and repaired on the routed top.
 global_route -start_incremental
 
-# the lane taps again on the global routes, which read the top's tree later than the placement did
+# The lane taps again on the global routes. The lanes aim to switch 30 ps after the top's registers at SS, where the
+# top-to-lane setup paths at 1.0 GHz and the lane-to-top paths have about equal slack (floorplan chapter). The
+# global routes' estimate reads the top's registers some 85 ps and the lane pins some 20 ps later than the
+# extracted wires do (run 036), so the gap that it reads runs about 60 ps above the real one, and the lead given
+# here is the aim plus that.
 balance_lanes func_slow $::env(LANE_LIB) $build/5_route.balance.rpt \
-    {global_route -end_incremental; estimate_parasitics -global_routing; global_route -start_incremental}
+    {global_route -end_incremental; estimate_parasitics -global_routing; global_route -start_incremental} 30.0
 
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 repair_port_hold 10 HB1xp67_ASAP7_75t_L

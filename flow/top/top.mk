@@ -14,7 +14,7 @@ LANE_BOUND_VIEWS = $(addprefix $(LANE_BOUND)/ieu_lane_,ss.lib tt.lib ff.lib)
 TOP_SOURCES = rtl/ieu_pkg.sv rtl/ieu_clock_gate.sv rtl/ieu_dispatch.sv rtl/ieu_tag_repeater.sv rtl/ieu_late_bypass.sv \
     rtl/ieu_redirect_pick.sv rtl/ieu_lane.sv rtl/ieu.sv
 TOP_SDC = constraints/ieu_1ghz_func.sdc constraints/ieu_shift.sdc
-TOP_FLOW = flow/common/procs.tcl flow/common/scan.tcl flow/top/ports.tcl
+TOP_FLOW = flow/common/procs.tcl flow/common/scan.tcl flow/top/ports.tcl tools/hooks/layout.tcl
 # The lane's views enter each stamp by content, not as prerequisites, so that building the top never rebuilds the
 # lane; a new lane view reruns every top step, since each one times the lane through them.
 LANE_VIEWS_HASH = $(shell sha256sum $(LANE_LEF) $(LANE_LIB) $(LANE_FAST_LIB) | cut -c1-16)
@@ -98,7 +98,7 @@ $(TOP)/5_route.odb: $(TOP)/5_route.stamp
 	@cat $(TOP)/5_route.congestion.rpt $(TOP)/5_route.balance.rpt
 
 # an ECO round only where the routed top still misses, timed through the moved lane views
-$(TOP)/6_eco.stamp: $(TOP)/5_route.odb flow/top/eco.tcl flow/top/clock.tcl flow/top/routing.tcl flow/common/extract.tcl $(TOP_FLOW) $(TOP_SDC) FORCE
+$(TOP)/6_eco.stamp: $(TOP)/5_route.odb flow/top/eco.tcl flow/top/clock.tcl flow/top/routing.tcl flow/common/extract.tcl flow/common/downsize.tcl $(TOP_FLOW) $(TOP_SDC) FORCE
 	@for view in $(LANE_BOUND_VIEWS); do [ -f $$view ] || { echo "top ECO: no $$view (make views-lane)"; exit 1; }; done
 	$(call stamp,$(TOOL_VERSIONS) $(LANE_VIEWS_HASH) $(shell cat $(LANE_BOUND_VIEWS) 2>/dev/null | sha256sum | cut -c1-16))
 
@@ -165,3 +165,10 @@ signoff-top: $(if $(SIGNOFF_BUILT),,$(TOP)/final.def $(TOP)/final.gds)
 # the same layout at the 1.0 GHz grade, on the lane's run of that grade
 signoff-top-1ghz: $(if $(SIGNOFF_BUILT),,$(TOP)/final.def $(TOP)/final.gds)
 	signoff run signoff/ieu_1ghz.toml --out build/signoff/ieu_1ghz-full -j 8 $(SIGNOFF_FLAGS)
+
+# the lane balance taken apart on the routed top: the gap as the route stage reads it and on the extracted wires
+.PHONY: trace-lane-clock
+trace-lane-clock:
+	@test -f $(TOP)/final.odb -a -f $(TOP)/final.spef || { echo "clock trace: no routed top in $(TOP)"; exit 1; }
+	$(TOP_LAYOUT) $(call layout,flow/top/clock_trace.tcl,$(TOP)/clock_trace.log)
+	@cat $(TOP)/clock_trace.rpt
