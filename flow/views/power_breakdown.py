@@ -19,7 +19,7 @@ def read_breakdown(path):
     rows = {}
     with open(path) as file:
         for row in csv.DictReader(file, delimiter="\t"):
-            rows[row["instance"]] = row
+            rows[row["instance"].replace("\\", "")] = row
     if not rows:
         sys.exit(f"breakdown: {path} lists no instance")
     return rows
@@ -57,7 +57,7 @@ def column(spec):
     missing = []
     with open(path) as file:
         for row in csv.DictReader(file, delimiter="\t"):
-            name = row["instance"]
+            name = row["instance"].replace("\\", "")
             if row["cell"] == "ieu_lane" or row["cell"].startswith(("TAPCELL", "FILLER", "DECAP")):
                 continue
             known = classes.get(name)
@@ -82,6 +82,9 @@ def tally(entries):
 
     for name, master, kind, unit, internal, switching, leakage, clock_pin in entries:
         dynamic = internal + switching
+        if kind == "lane outputs":
+            add(("boundary", unit), dynamic)
+            continue
         add(("total", ""), dynamic + leakage)
         add(("leakage", vt_of(master)), leakage)
         if kind == "clock buffer":
@@ -109,7 +112,7 @@ def main():
     columns = [column(spec) for spec in arguments.columns]
     tallies = [(label, tally(entries)) for label, entries in columns]
     keys = []
-    for group in ("clock", "registers", "logic", "of the logic", "leakage", "total"):
+    for group in ("clock", "registers", "logic", "of the logic", "leakage", "total", "boundary"):
         names = sorted({name for _, sums in tallies for (kind, name) in sums if kind == group})
         if group == "clock":
             names = [name for name in CLOCK_ROWS if name in names]
@@ -118,6 +121,7 @@ def main():
     width = max(width, 9)
     header = f"{'group':<14}{'part':<34}" + "".join(f"{label:>{width + 2}}" for label, _ in tallies)
     lines = [header, "-" * len(header)]
+    keys = [key for key in keys if key[0] == "total" or any(abs(sums.get(key, 0.0)) >= 5e-7 for _, sums in tallies)]
     for key in keys:
         group, name = key
         cells = "".join(f"{1e3 * sums.get(key, 0.0):>{width + 2}.3f}" for _, sums in tallies)
@@ -126,7 +130,7 @@ def main():
                          for _, sums in tallies)
     lines.insert(2 + len([k for k in keys if k[0] == "clock"]), f"{'clock':<14}{'(clock network in all)':<34}{clock_sums}")
     lines.append("power in mW at TT; dynamic power except in the leakage rows; 'of the logic' rows are parts of the "
-                 "logic rows above them")
+                 "logic rows above them; the boundary row is outside the total")
     text = "\n".join(lines) + "\n"
     if arguments.out:
         pathlib.Path(arguments.out).write_text(text)

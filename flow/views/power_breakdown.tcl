@@ -112,8 +112,14 @@ set corner [sta::cmd_scene]
 set rows {}
 set registers {}
 foreach inst [get_cells *] {
-    if {[get_property $inst is_macro]} continue
     set db [sta::sta_to_db_inst $inst]
+    # a lane's own power is its run's; what the power engine gives it here is the switching of the top's wires
+    # that its outputs drive, which no sign-off counts
+    if {[get_property $inst is_macro]} {
+        lassign [sta::instance_power $inst $corner] internal switching leakage total
+        dict set rows [$db getName] [list [master_of $db] "lane outputs" "(top wires driven by lanes)" 0.0 $switching 0.0]
+        continue
+    }
     set master [master_of $db]
     if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
     lassign [sta::instance_power $inst $corner] internal switching leakage total
