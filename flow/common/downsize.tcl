@@ -1,7 +1,9 @@
 # Cells sized down where their paths leave room, in place: each cell of the logic takes the next smaller size of
 # its own function while the setup slack through it stays above the margin in every scene and the level's worst
-# setup slack stays above its floor. A swap that breaks either is taken back at once. Cells within 10 ps of a hold
-# miss are left, since the reroute after the swaps moves hold by a few ps either way.
+# setup slack stays above its floor. A swap that breaks either, or that leaves an edge at its loads slower than
+# 256 ps (80% of the kit's 320 ps limit, which the sign-off's extraction can read a few ps higher), is taken back
+# at once. Cells within 10 ps of a hold miss are left, since the reroute after the swaps moves hold by a few ps
+# either way.
 
 # the masters of one function, smallest first, without those that the flow does not use
 proc downsize_family {master dont_use} {
@@ -19,6 +21,20 @@ proc downsize_family {master dont_use} {
         lappend family [list $name [expr {[$db getWidth] * [$db getHeight]}]]
     }
     lmap item [lsort -real -index 1 $family] { lindex $item 0 }
+}
+
+# the slowest edge at the pins that the cell drives, in ps
+proc load_slew {inst} {
+    set worst 0.0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {![$load isInputSignal]} continue
+            set slew [get_property [sta::db_to_sta_pin $load] slew_max]
+            if {$slew > $worst} { set worst $slew }
+        }
+    }
+    return $worst
 }
 
 proc output_slack {inst} {
@@ -61,7 +77,8 @@ proc downsize_cells {margin floor dont_use} {
         if {$position <= 0} continue
         set smaller [lindex $family [expr {$position - 1}]]
         $inst swapMaster [[ord::get_db] findMaster $smaller]
-        if {[output_slack $inst] < $margin || [sta::time_sta_ui [sta::worst_slack_cmd max]] < $floor} {
+        if {[output_slack $inst] < $margin || [load_slew $inst] > 256.0 ||
+            [sta::time_sta_ui [sta::worst_slack_cmd max]] < $floor} {
             $inst swapMaster [[ord::get_db] findMaster $master]
             continue
         }
