@@ -29,29 +29,29 @@ ieu_1ghz,timed_endpoints,24550
 ieu_1ghz,wire_length_um,1.09408e+06
 ieu_lane,bench_dispatch_to_issue_cycles,3
 ieu_lane,bench_issues_per_cycle,8
-ieu_lane,cell_area_um2,3478.63
+ieu_lane,cell_area_um2,3397.52
 ieu_lane,core_area_um2,6417.53
 ieu_lane,die_area_um2,6789.38
 ieu_lane,excepted_endpoints,0
-ieu_lane,exceptions,1
-ieu_lane,hold_slack_ns,0.00799
+ieu_lane,exceptions,2
+ieu_lane,hold_slack_ns,0.007967
 ieu_lane,period_ns,1.111
-ieu_lane,power_mw,9.76335
-ieu_lane,setup_slack_ns,0.078814
-ieu_lane,synth_cells,18643
-ieu_lane,timed_endpoints,18920
-ieu_lane,wire_length_um,203642
+ieu_lane,power_mw,9.05312
+ieu_lane,setup_slack_ns,0.071277
+ieu_lane,synth_cells,18684
+ieu_lane,timed_endpoints,15182
+ieu_lane,wire_length_um,195860
 ieu_lane_1ghz,bench_dispatch_to_issue_cycles,3
 ieu_lane_1ghz,bench_issues_per_cycle,8
-ieu_lane_1ghz,cell_area_um2,3478.63
+ieu_lane_1ghz,cell_area_um2,3397.52
 ieu_lane_1ghz,core_area_um2,6417.53
 ieu_lane_1ghz,die_area_um2,6789.38
 ieu_lane_1ghz,excepted_endpoints,0
-ieu_lane_1ghz,exceptions,1
-ieu_lane_1ghz,hold_slack_ns,0.00799
+ieu_lane_1ghz,exceptions,2
+ieu_lane_1ghz,hold_slack_ns,0.007967
 ieu_lane_1ghz,period_ns,1
-ieu_lane_1ghz,power_mw,10.8484
-ieu_lane_1ghz,setup_slack_ns,0.021835
-ieu_lane_1ghz,synth_cells,18643
-ieu_lane_1ghz,timed_endpoints,18920
-ieu_lane_1ghz,wire_length_um,203642
+ieu_lane_1ghz,power_mw,10.0605
+ieu_lane_1ghz,setup_slack_ns,0.008687
+ieu_lane_1ghz,synth_cells,18684
+ieu_lane_1ghz,timed_endpoints,15182
+ieu_lane_1ghz,wire_length_um,195860
