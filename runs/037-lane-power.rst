@@ -123,6 +123,6 @@ off whole at both grades with ``--record`` (``runs/signoff.csv``):
 
 The lane gives back 0.71 mW at 900 MHz and 0.79 mW at 1.0 GHz, 7.3% of its power, most of what it gained over
 release 1.1 (8.93 mW). It spends 13 ps of its 1.0 GHz slack for it. The groups above are the sign-off's instances
-grouped by name and kind (the clock gates now hold the tree's first level, so their share rose).
+grouped by name and kind. The clock gates draw 0.202 mW against 0.105 mW, which was not traced.
 
 The top was not closed on this lane in this run; see run 038.
