@@ -328,10 +328,9 @@ commit named in the README, or is still open.
      - The registered copy of the repeater outputs in each dispatch copy, 90 flops, is clocked in every cycle,
        while every other register group on this path is clock-gated.
      - low
-     - Not changed for release 2.0; a gate enabled by any slot load would serve, since the copy is read only in the
-       cycle after a load. Listed as a weakness in the README.
-     - none
-     - open
+     - Not changed for release 2.0. Gated since as finding R5 of the release 2.0 review below asks.
+     - ``make check-lone-dispatch`` (see R5 below)
+     - passes
    * - V8
      - With only the ``cmp_wake_`` kill moved, the compare lands on a register-to-port path that already missed
        1.0 GHz by 44.2 ps with no logic, while the port side keeps the hold cells and the broadcast that made most
@@ -350,3 +349,142 @@ commit named in the README, or is still open.
      - none (text)
      - passes
 
+
+Release 2.0 review and power recovery
+-------------------------------------
+
+A reading of release 2.0 as chip integration would take it found R1 to R6, numbered within this section. A review of
+the plan for the power recovery of release 2.1, which read only the requirements and that plan, found P1 to P5.
+The RTL change that R5 asks for had one review of its own, which read only the requirements, the specification and
+the change (F1 to F3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 29 16 8
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covering test or run
+     - status
+   * - R1
+     - The top configurations state 10.0 and 11.1 mW for each lane, while the flat analysis's ``u_lane5`` draws
+       10.017 and 11.130 mW (run 035), and nothing fails.
+     - medium
+     - The IR check fails where any lane of the flat analysis draws more than the configuration states, and where
+       the flat total at 1.0 times the workload passes the top's sign-off figure. Each configuration states the
+       busiest flat lane of its grade, rounded up.
+     - ``make check-ir`` at both grades; ``check-ir-bad`` with a statement of 5 mW (seen failing)
+     - open: seen failing on release 2.0 (``u_lane4`` and ``u_lane5`` over 10.0 mW, run 036) and on the twin; the new layout is not yet analysed
+   * - R2
+     - The lanes' registers switch 30 to 37 ps after the top's, though the top's tree aims for the lanes 15 ps
+       ahead, and the cause was not traced.
+     - medium
+     - Traced (run 036): the route stage balances on global routes, whose estimate reads the top's registers 85 ps
+       and the lane pins 20 ps later than the extracted wires, while the lane's own part from its view matches the
+       flat timing within 1 ps. The aim is now the lanes 30 ps after the top at SS, where the top-to-lane setup
+       paths at 1.0 GHz and the lane-to-top paths have about equal slack (P5), and the lead on the global routes is
+       the aim plus that difference. The cluster clock figures report the offset against the aim and fail outside
+       12 ps.
+     - ``make cluster-clock`` and its twin against the old aim (seen failing); ``make trace-lane-clock``
+     - open: traced, and the check passes on release 2.0 (-37.3 ps) and fails on its twin; the new cluster is not yet closed
+   * - R3
+     - The lane's own 1.0 GHz report shows -3.3 ps at SS from a queue entry to ``scan_out[4]`` against its 820 ps
+       budget, while the README says the reports passed. The lane's ``func`` constraints time the scan paths that
+       the top's disable with case analysis on ``scan_en``.
+     - medium
+     - Both levels hold ``scan_en`` low in ``func``; the lane's views are written without that case analysis, so
+       the top still times ``scan_en`` in ``shift``. The chain-end path to ``scan_out`` does not pass ``scan_en``,
+       so its budget is derived again from the top's measured share (:doc:`budgets`): 780 ps at 1.0 GHz. The README
+       gives each level's worst report figure at each grade.
+     - ``make reports`` at SS, TT and FF, both grades
+     - passes for the budget and the constraints (lane sign-off at both grades, run 037); the README gives each report's worst figure
+   * - R4
+     - Run 035 was cloned at d864dba and fast-forwarded during the run, and the IR check's failing twin had not
+       finished when the record and the README were written.
+     - low
+     - Said plainly in the record of run 035 and in the README. Release 2.1 is run from one commit with nothing
+       changed in the clone, and its record is written after every twin has finished.
+     - the release run of 2.1
+     - passes for release 2.0's record and README; release 2.1's run is still to come
+   * - R5
+     - The 90-flop copy of the repeater outputs in each dispatch copy is not clock-gated (V7), though the
+       specification asks for clock gating throughout.
+     - low
+     - Gated by the OR of the load bits of every slot of that dispatch copy, in the dispatch cycle. A check beside
+       the locked testbench drives a lone op on each slot after idle cycles, with its source announced so that the
+       announcement reaches the top's comparators only in the dispatch cycle, and wants its completion and its
+       result. A co-simulation of the cluster's RTL against release 2.0's compares every output port in every cycle.
+     - ``make check-lone-dispatch`` and ``make check-release-compare``, each seen failing on a gate enabled by slot
+       0 alone; the locked testbench, coverage and mutants of the sign-off on the new RTL
+     - passes
+   * - R6
+     - At 1.0 GHz the top's ECO always runs its four rounds (about 40 minutes).
+     - low
+     - Found: the rounds aimed at 15 ps of setup on the layout tool's reading, which reads output ports about 55 ps
+       stricter than the sign-off, and each round's reroute of the 3,000 port nets moves the port paths by up to
+       25 ps, which undid the round's Vt swap (run 036: -18.6 ps after the swap, -45.6 ps after the reroute). A
+       round now ends the stage when its swap meets every target without a reroute, and the stage stops when a
+       round gains under 1 ps on the best one; it says why it stops (:doc:`floorplan`, Routing).
+     - the ECO log of the release run (``eco: stop:``)
+     - open: the new rule has not yet run on a top that closes (run 038)
+   * - P1
+     - Release 2.0's power scales with the clock, so leakage at TT is near zero and Vt swaps save nothing; at the
+       workload every slot loads in nearly every cycle, so a dispatch-side gate saves little; the rise is in the
+       lanes.
+     - high
+     - The means aim at the lane's cells and clock tree and at the top's repair, after the breakdown of run 036.
+       No Vt swap is counted as a saving.
+     - run 036 (breakdown before any layout change), runs 037 and 038
+     - passes for the lane (run 037); the top is open
+   * - P2
+     - The target and its baseline were measured on different bases, and lane pins' nets may be counted twice.
+     - medium
+     - The figure is the top's sign-off power with a stated lane power that bounds every lane of the flat
+       analysis; the flat total at 1.0 times the workload is reported beside it. Where boundary nets are counted is
+       stated in :doc:`integration`.
+     - ``make check-ir`` at both grades; both top sign-offs
+     - open: the rule and the boundary statement are in; the figures await a closed cluster
+   * - P3
+     - 5% under 125.7 mW (119.4 mW) is tighter than 107.6 mW scaled by the clock.
+     - low
+     - The 1.0 GHz target is 119.6 mW.
+     - ``ieu_1ghz`` power figure
+     - open: the target is set; the figure awaits a closed cluster
+   * - P4
+     - A gate on the copy enabled by one slot's load would lose a lone dispatch on another slot; the locked
+       sustained run cannot tell the enables apart.
+     - medium
+     - As R5.
+     - as R5
+     - passes
+   * - P5
+     - Moving the lanes 52 ps earlier would fail the top-to-lane paths at 1.0 GHz by about 38 ps, and their repair
+       costs power.
+     - medium
+     - The cause is traced first (R2), and the aim is chosen from both directions' slack: the lanes 30 ps after the
+       top at SS.
+     - cluster clock figures; flat timing at both grades and FF hold
+     - open: the aim is set; the figures await a closed cluster
+   * - F1
+     - The enable of the new gate is slot 0's gate-enable path plus a four-input OR, and drives 90 flops; its
+       clock-gating check at 1.0 GHz must close.
+     - low
+     - Timed by the sign-off of ``ieu_1ghz`` like every other gate.
+     - sign-off of ``ieu_1ghz``
+     - open: awaits a closed cluster
+   * - F2
+     - The specification said that valid bits stay on the ungated clock, and the copy's ten valid bits are now
+       gated.
+     - low
+     - The specification (Clocking) states the exception and its reason.
+     - none (text)
+     - passes
+   * - F3
+     - At the sustained workload the new gate is enabled in nearly every cycle, so it saves power only at low
+       dispatch rates.
+     - low
+     - None needed; counted as no saving in the power figures (P1).
+     - none
+     - passes

@@ -457,12 +457,42 @@ repairs the scan enable tree (see `Placement`_). It routes the nets of those cel
 together with every port net: once any wire is removed, the router reads the wires back and finds the port nets open
 at their cells' pins, though nothing touched them (tools' notes). Markers that two calls leave are cleared by
 routing the nets that they name again, and only markers that five calls leave make the stage route every net again.
-The stage runs at most four rounds, while the routed top has less than 15 ps of setup or 10 ps of hold, and keeps
-the best. Each round begins by swapping the cells of paths under the setup target from LVT to SLVT in place, which
-keeps every wire, and the kept round gets one more such swap, since a round's reroute can undo what its swap gained
-(run 034). Hold repair in each round pads input port paths at their registers and lane pins, with the ports' own
-buffer trees held. The stage times itself in the layout tool, which reads output ports about 55 ps stricter than the
-sign-off (tools' notes), so at 1.0 GHz it runs all four rounds and keeps the round that it reads best.
+Each round begins by swapping the cells of paths within 20 ps of the setup target from LVT to SLVT in place, which
+keeps every wire. A round whose swap meets every target (setup of 0 ps or more on the layout tool's reading, 6 ps of
+hold, no limit broken) ends the stage without a reroute. Otherwise the round repairs and routes again, and the
+stage stops once a round meets the targets, once a round gains less than 1 ps on the best round so far, or after
+four rounds, and says which. The best round is kept and gets one more swap. The first round also sizes down the
+cells whose paths keep more than 25 ps, as the lane's recovery stage does (see `Power recovery`_), so that their nets
+are routed with the round's own. Hold repair in each round pads input port paths at their registers and lane pins,
+with the ports' own buffer trees held.
+
+The targets are read in the layout tool, which reads output ports about 55 ps stricter than the sign-off (tools'
+notes). Release 2.0 aimed the rounds at 15 ps of setup and 10 ps of hold on that reading. Its routed top never
+reached them, because each round's reroute of the 3,000 port nets moved the port paths by up to 25 ps and undid
+the round's swap (round 1 of run 036: -18.6 ps after the swap, -45.6 ps after the reroute), so every build ran all
+four rounds, about 40 minutes at 1.0 GHz.
+
+Power recovery
+--------------
+
+Release 2.0 closed the lane at 1.0 GHz with its flow's default trade of area and power for slack, and its workload
+power rose from 8.93 to 9.76 mW at 900 MHz (run 036). Leakage at TT is near zero, so the recovery acts on switched
+capacitance, in three places of the lane's flow.
+
+* Placement and every repair of the lane weigh the power of the sustained workload, recorded at lane 0's ports in
+  an RTL simulation of the locked testbench, beside area and slack (the layout tool's own setting, in the tools'
+  hook file). Setup repair then buys slack with fewer and smaller cells on the busy nets.
+* The lane's clock tree is built without reading the data paths. Built for timing at 1.0 GHz, it split its leaves
+  for skew on purpose and took 597 buffers against 373.
+* A recovery stage after the lane's ECO sizes down, on the extracted wires, every cell of the logic whose paths keep
+  more than 12 ps of setup in every scene, whose loads stay under 256 ps of slew and which is at least 10 ps from a
+  hold miss, then places and routes the changed cells' nets again. A round is kept while the worst setup slack stays
+  within 3 ps of where it started and hold at FF at its target, and the rounds stop once one gives back less than
+  0.2% of the cell area, which the stage reports.
+
+The top's ECO sizes down the same way in its first round, with 25 ps in hand, since its routed paths move more
+between rounds. The register-file, result and bypass wires of the top make most of its power, and their repeaters
+are sized by their length and load, not by slack.
 
 Results
 -------

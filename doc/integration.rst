@@ -313,9 +313,16 @@ under the 5% derates. The figures are those of the release run 035.
      - -32.7
      - -29.8
 
-The lanes' registers switch 30 to 37 ps after the top's, against 5 to 12 ps in release 1.1, although the top's tree
-is balanced against the lanes' insertion delay from their written views with the lanes 15 ps ahead; the cause was
-not traced. Paths from the top into a lane see that offset as a gain in setup and a loss in
+The lanes' registers switch 30 to 37 ps after the top's, against 5 to 12 ps in release 1.1. The lanes' own part,
+taken from their timing views, matches the flat timing within 1 ps (run 036). The offset comes from the route stage,
+which adds delay stages between the lane taps and the lanes on the global routes, whose estimate reads the top's
+registers 85 ps and the lane pins 20 ps later than the extracted wires. The aim is now the lanes 30 ps after the
+top's registers at SS, because the late lanes give the top-to-lane setup paths what they take from the lane-to-top
+paths, and at 1.0 GHz both classes then keep about the same slack (top to lane +14.4 ps, lane to top and to the
+ports +2.8 to +22.6 ps in release 2.0; moving the lanes 52 ps earlier would fail the first by about 38 ps). The
+worst hold at FF, +8.4 ps in release 2.0, is a top-to-lane path (``disp_opcode``), which a later lane would cost.
+The stage count takes the aim plus the estimate's 60 ps, and ``make cluster-clock`` fails where the offset at SS lies
+more than 12 ps from the aim, three quarters of a delay stage. Paths from the top into a lane see that offset as a gain in setup and a loss in
 hold (worst hold path into a lane at SS +40.6 ps of slack with +25.5 ps of skew), and paths from a lane into the top
 the reverse (worst setup path at SS +133.7 ps of slack at 900 MHz with -40.6 ps of skew). Inside a lane and inside
 the top the skew stays within 10 ps either way. The sign-off's own clock skew (21.4 ps at SS) is taken over the top's
@@ -340,6 +347,17 @@ routed over the cluster on any layer.
 
 The IR figures are measured from the bump landings down. The drop in the package and the bumps themselves is not
 included.
+
+Power
+-----
+
+The cluster's power is the top's sign-off figure at each grade: the top's cells with the activity of the locked
+testbench's sustained run at that grade's period, at TT, and each lane at the power that the top's configuration
+states. The stated lane power must bound every lane of the flat analysis, in which each lane carries its own
+recorded activity, and the IR check fails where one draws more, or where the flat total at 1.0 times the workload
+passes the top's figure. A lane's input nets count in the top's figure. A lane's output nets count in the lane's
+own run only up to the 10 fF that its constraints load each output with, and the top's wires from a lane output to
+its first cell count in neither (run 036). The figures of each release are in the README.
 
 Scan
 ----

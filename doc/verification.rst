@@ -139,6 +139,18 @@ Mutants that survive, as the sign-off's runs list them, and why no test of the p
 The second part of the ``queue_fill`` run was added when the lane draw left alive a mutant that stops a near hit
 from setting an entry's late bit; it is caught now.
 
+Two checks stand beside the locked testbench for the clock gate on the dispatch copies' copy of the repeater
+outputs. ``make check-lone-dispatch`` sends a lone register-immediate add on each of the eight slots after idle
+cycles, twice, with its source announced on a load port one cycle before its dispatch, so that the announcement
+reaches the top's comparators only in the dispatch cycle. It models the register file as :doc:`interface` states it
+and wants each op's completion and its result, the load's data plus the immediate, within 16 cycles. The sustained
+workload keeps every slot loading in nearly every cycle and cannot tell the gate's enables apart.
+``make check-release-compare`` co-simulates the cluster's RTL against release 2.0's, taken from the repository's
+history, over 200,000 cycles of random stimulus that keeps the interface's rules (credits, packets on slot 0 only,
+nothing beside a flush, load data four cycles after its announcement), and wants every output port equal in every
+cycle; its run had 813,000 ops, 744,000 completions and 29,000 redirects. Each has a failing twin that enables the
+gate with slot 0's load alone, and both fail on it. CI runs all four.
+
 The project's own checks of the assembled cluster (threshold-voltage share, scan shift through every chain, the
 four-state reset simulation, flat timing and the bump-fed IR report) are described in :doc:`ir` and run by
 ``make own-checks``.

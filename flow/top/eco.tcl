@@ -109,8 +109,9 @@ proc eco_round {} {
         set_dont_touch [get_nets {clock_root clock_trunk_* clock_spine_* clock_lanes_*}]
         set ::enable_repair 0
     }
-    # The first round also sizes down the cells whose paths leave more than 25 ps, as the lane's recovery stage
-    # does, so that their nets are routed with the round's own.
+    # With ECO_RECOVER=1 the first round also sizes down the cells whose paths leave more than 25 ps, as the lane's
+    # recovery stage does. On the routed top of run 038 that took 11,306 cells and left -98.7 ps after the reroute,
+    # against -27.0 ps without it, so it is off by default.
     if {$::recover_power} {
         set floor [expr {min(0.0, [sta::time_sta_ui [sta::worst_slack_cmd max]]) - 0.5}]
         set smaller [downsize_cells 25.0 $floor {*xp*_ASAP7* *x1p*_ASAP7*}]
@@ -219,7 +220,7 @@ if {!$finish} {
     set hold_target 6.0
     set round 0
     set enable_repair 1
-    set recover_power 1
+    set recover_power [expr {[info exists ::env(ECO_RECOVER)] && $::env(ECO_RECOVER)}]
     set best_score -1e9
     set stop "four rounds run"
     while {$round < 4} {

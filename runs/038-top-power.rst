@@ -1,0 +1,60 @@
+038 The cluster on the recovered lane
+=====================================
+
+The top was built again on the lane of run 037 and on the RTL with the clock gate of R5, with the new aim of the
+lane delay stages and the ECO's new stopping rule. It has not closed.
+
+Global routing
+--------------
+
+The first global route of the top ended with overflow and stopped the flow (GRT-0116), where release 2.0's passed
+with the same hot spot:
+
+::
+
+    release 2.0   Tightest area (218.9, 29.6) (221.2, 31.9) um: 120% of what detailed routing can fill; 1.8% of the die is above 100%.
+    this run      Tightest area (218.9, 29.6) (221.2, 31.9) um: 120% of what detailed routing can fill; 3.7% of the die is above 100%.
+
+The hot spot lies at the east late-bypass copy in the base. The same overflow came back with release 2.0's lane in
+place of the new one (4.0%), with 50 congestion rounds or 100, with a layer adjustment of 0.20 in place of 0.25
+(4.7%), and with placement densities of 0.32 and 0.38 (3.3% and 4.5%). A placement screen over the base at 45% and
+30% moved the hot spot into the channel between the lane rows (6.0% and 7.6%). The synthesized netlist differs from
+release 2.0's by the two new clock gates (area 2,600.3 against 2,605.0 um2), so the placement sits on the edge of
+what the base can route rather than being pushed over it by the change. The route is now taken with its overflow,
+and detailed routing ended with no marker.
+
+Timing
+------
+
+The routed top read -81.7 ps of setup on the layout tool's reading, against -22.1 ps in release 2.0, with 37 pins over
+the slew limit. No delay stage was added at the lane taps (the global routes read the lanes 27 ps ahead, inside the
+new lead of 30 ps). The worst paths run from the lanes' ``res_tag`` outputs to the late-bypass match registers and
+from the lanes' ``rf_raddr`` outputs to the ports, through chains of ``BUFx3`` repeaters where release 2.0 had
+``BUFx10`` and ``BUFx12f``: the same path class took 851 ps from the lane pin to the register against 577 ps.
+
+ECO
+---
+
+With the downsizing of its first round (``ECO_RECOVER=1``), the ECO sized down 11,306 cells, routed 15,344 nets
+again and read -98.7 ps after the round; its Vt swap of 3,331 cells in the next round left it there. Without it, in a
+build folder of its own from the same routed top:
+
+::
+
+    eco: routed top at setup -81.7 ps, hold 2.1 ps, 37 pins over the slew limit
+    eco: round 1 after the Vt swap at setup -45.7 ps, hold 2.1 ps, 37 pins over the slew limit
+    eco: every net routed again
+    eco: round 1 at setup -27.0 ps, hold 7.9 ps, 0 pins over the slew limit
+    eco: round 2 after the Vt swap at setup -26.8 ps, hold 6.5 ps, 0 pins over the slew limit
+
+After round 2's swap the worst ends were the ``rf_raddr`` ports of the east lanes (-27.4 ps and better), which the
+layout tool reads about 55 ps stricter than the sign-off, and three internal ends: ``u_repeater_east.valid_q[6]``
+(-21.4 ps), ``g_lane_flush[6].rob_q[7]`` (-7.4 ps) and ``u_repeater_east.valid_q[4]`` (-3.3 ps). The downsizing is
+off by default since. The flow's own ECO of this layout, without the downsizing, was still running when this record
+was written.
+
+Not run
+-------
+
+The top's sign-offs, the flat analysis with the stated lane power, the own checks, the cluster clock figures and the
+power figures of the cluster at both grades were not run on this layout, since it does not close.

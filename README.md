@@ -36,6 +36,13 @@ testbench passes unchanged.
 Release 1.1 is commit 3a309db (run 031) and release 1.0 is commit 2228d3e (run 027), both 900 MHz only. Each stays
 buildable from its commit.
 
+Release 2.1, the power recovery, is under way and not released. Its target is the 900 MHz grade back at 107.6 mW
+(1.0 GHz at 119.6 mW) with both grades signed off on one layout. The lane of commit 917b70e is recovered and
+signed off at both grades, 9.053 mW at 900 MHz and 10.060 mW at 1.0 GHz against 9.763 and 10.848 mW (run 037), and the
+cluster is not: its top, rebuilt on the new lane and the gated RTL of R5, routed 60 ps worse than release 2.0's and
+its ECO had not closed it when this README was written (run 038). The cluster's power figure of release 2.1 is
+therefore not measured, and `doc/design_review.rst` gives the state of each finding of the release 2.0 review.
+
 ## Targets and results
 
 The figures are those of the release run 035 of commit ab25e0e, equal to those of run 034 on the same layout, at
@@ -68,6 +75,24 @@ run are in `runs/`, the table in `runs/runs.csv` and the recorded sign-off figur
 | mutants | 85% of all, 70% of control | lane draw 28 of 30, 20 of 20; cluster draw 29 of 30, 18 of 20 | the same RTL |
 | line and branch coverage | 90% | 100% and 100% | the same |
 
+### Worst figure of each timing report
+
+`make reports` times each level in the layout tool with the project's extraction, worst setup and hold at SS, TT
+and FF, in `func` at each grade (setup, hold, in ps). Release 2.0's figures are those of run 035; the lane's of
+commit 917b70e were made by the same script on the lane of run 037. The lane's 1.0 GHz figure at SS is negative in both,
+while its sign-off passes (+21.8 ps in release 2.0, +8.7 ps now): the report's timer reads output ports stricter than
+the sign-off (`tools/README.rst`). In release 2.0 the worst lane path ran to `scan_out[4]`, whose budget is now
+780 ps (design review R3); in the lane of commit 917b70e it runs to `rf_raddr[4]`.
+
+| level, grade | SS | TT | FF |
+|---|---|---|---|
+| `ieu`, 900 MHz, release 2.0 | +113.5, +21.0 | +196.6, +17.9 | +240.7, +8.4 |
+| `ieu`, 1.0 GHz, release 2.0 | +2.5, +21.0 | +85.6, +17.9 | +129.7, +8.4 |
+| `ieu_lane`, 900 MHz, release 2.0 | +57.9, +13.9 | +86.3, +12.8 | +107.4, +8.0 |
+| `ieu_lane`, 1.0 GHz, release 2.0 | -3.3, +13.9 | +33.2, +12.8 | +51.9, +8.0 |
+| `ieu_lane`, 900 MHz, 917b70e | +58.0, +14.6 | +88.7, +13.6 | +106.4, +8.0 |
+| `ieu_lane`, 1.0 GHz, 917b70e | -14.8, +14.6 | +36.6, +13.6 | +56.4, +8.0 |
+
 ## Status
 
 Closed: the specification and interface, the reference model, the RTL of both levels (frozen at ad2c3dc, changed
@@ -76,6 +101,17 @@ constraints of both levels in both modes and both grades, both levels from synth
 stage, a whole sign-off of each level at each grade, the project's own checks at both grades, the hand-off views
 with timing models that bound the layout, the cluster-wide clock figures, the reports at SS, TT and FF, and CI.
 
+Closed since release 2.0: the clock gate on the dispatch copies' copy of the repeater outputs with its lone-dispatch
+check and a co-simulation against release 2.0's RTL (`make check-lone-dispatch`, `make check-release-compare`), the
+IR check's rule that the stated lane power bounds every flat lane and the flat total stays under the top's figure,
+the lanes' clock offset traced with an aim and a check in the cluster clock figures, `scan_en` held alike at both
+levels with the lane's `scan_out` budget derived again, the ECO's stopping rule, the power breakdown of release 2.0
+(run 036) and the lane's power recovery, signed off at both grades (run 037).
+
+Open: the cluster on the new lane and RTL is not closed (run 038), so the four sign-offs on one layout, the own
+checks at both grades, the power figures of release 2.1 and its release run are still to come. Findings R1 to R6 and
+P1 to P5 have rows in `doc/design_review.rst`, with the state of each.
+
 Nothing stands in `signoff/pending`.
 
 Weaknesses found along the way:
@@ -83,12 +119,12 @@ Weaknesses found along the way:
 - The 1.0 GHz grade closes with little to spare: +14.3 ps in the top's sign-off and +2.8 ps in the flat timing at
   SS. The layout tool reads output ports about 55 ps stricter than the sign-off, against another edge of the
   reference register (`tools/README.rst`); the ECO and the flat timing keep that reading.
-- The ECO judges its rounds in the layout tool after each round's reroute, which can undo the round's Vt swap; the
-  kept round gets one more swap. At 1.0 GHz it always runs its four rounds (about 40 minutes).
-- Three reviews of the RTL changes found no fault. Their co-simulations of both RTL versions over millions of cycles
-  and their formal proofs of the changed modules ran outside the project; the project keeps the locked testbench,
-  the equivalence and mutant checks of the sign-off, and `make check-rob-compare`.
-- The registered copy of the repeater outputs in each dispatch copy (90 flops) is not clock-gated (V7).
+- The ECO now stops when a round's Vt swap meets every target or a round gains under 1 ps, and says why; this rule
+  has not yet run on a top that closes. Its optional downsizing (`ECO_RECOVER=1`) left the top of run 038 at
+  -98.7 ps against -27.0 ps without it, and is off.
+- Three reviews of the 1.0 GHz RTL changes and one of the clock gate found no fault. The earlier reviews'
+  co-simulations and proofs ran outside the project; `make check-release-compare` now co-simulates the cluster's RTL
+  against release 2.0's with random stimulus under the interface's rules (200,000 cycles), which is no proof.
 - A mutant that drops the borrow of the flush compare in the redirect pick survives the locked testbench; `make
   check-rob-compare` catches it outside the sign-off (`doc/verification.rst`).
 - The timing models are moved port by port to the flat timing (cluster) and to the lane's netlist (lane), so their
@@ -98,9 +134,10 @@ Weaknesses found along the way:
 - Where a top register shares most of its clock path with the reference, the model's early output arc can lie above
   the late one, which kept `scan_out` hold 12.6 ps pessimistic at SS in release 1.1; in release 2.0 every group of the
   model lies within 0.6 ps of the flat timing, and why that case is gone was not traced.
-- The lanes' registers switch 30 to 37 ps after the top's in the flat timing (5 to 12 ps in release 1.1), although
-  the top's tree is balanced against the lanes' written views with the lanes 15 ps ahead; why was not traced. Paths
-  from the lanes into the top carry that offset; it was not mended (`doc/integration.rst`).
+- The lanes' clock offset comes from the route stage, which adds its delay stages on global routes whose estimate
+  reads the top's registers 85 ps and the lane pins 20 ps late (run 036). The stage count now aims at the lanes
+  30 ps after the top by counting a 60 ps bias measured on two builds (55 and 65 ps); a build whose estimate errs
+  otherwise is caught by `make cluster-clock`, not by the stage.
 - The model writer reads the lane's `cfg_throttle` and `flush_*` inputs better than the netlist for a reason inside
   the writer that was not found; the shifts cover it (`tools/README.rst`).
 - The ECO's patched routes route the top's 3,000 port nets again in each round, because the router finds them open
@@ -108,10 +145,18 @@ Weaknesses found along the way:
 - The lane's clock-gate mutants survive the sign-off's draws, because its testbench may not reach inside the design.
   `make check-lane-clock` checks the lane clock rule with a probe in each gate and catches both, outside the
   sign-off; the rule is not checked on netlists.
-- The IR check compares only lane 0 with the sign-off's power instance by instance (the other lanes as totals), and
-  nothing fails if a lane passes the power that the top's sign-off states for each lane: at 900 MHz the busiest lane
-  of the flat analysis, `u_lane5`, draws 10.017 mW against the 10.0 mW stated (run 035). Current density is not
-  judged. No failing twin covers the level-share rule.
+- The IR check compares only lane 0 with the sign-off's power instance by instance (the other lanes as totals). It
+  now fails where a flat lane draws more than the stated lane power, as release 2.0's `u_lane5` and `u_lane4` do
+  (10.017 and 10.015 mW against 10.0 mW, run 036). Current density is not judged. No failing twin covers the
+  level-share rule.
+- The top's wires from each lane output to its first cell count in neither the lane's power (beyond the 10 fF that
+  its constraints load each output with) nor the top's, since the power engine gives a net's switching to its
+  driver and a lane's power is its stated figure (run 036). How much that leaves out was not measured.
+- The lane's recovery stage gives back only 0.6% of its cell area; most of the lane's saving comes from weighing the
+  workload's power, recorded at lane 0's ports, in placement and repair. The lane's clock gates draw 0.202 mW against
+  0.105 mW in release 2.0, which was not traced.
+- The record of run 036, measured on release 2.0 rebuilt from its commit, was committed after the clock gate of R5;
+  no layout change was made before the measurement.
 - The cluster clock's skew figures cover the worst 300 paths of each class in the `func` mode only.
 - The locked limits give cells = 48,000 (lane) and 36,000 (top), twice the requirements' estimates of about 24,000
   and 18,000. No check fails on them.
