@@ -45,3 +45,9 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 035-release-2.0,2026-12-21,ieu_lane,signoff (release) at 1.0 GHz,21.8,0,8.0,0,0,3479,23104,ab25e0e
 035-release-2.0,2026-12-21,ieu,signoff (release) at 900 MHz,125.3,0,8.5,0,0,5605,43746,ab25e0e
 035-release-2.0,2026-12-21,ieu,signoff (release) at 1.0 GHz,14.3,0,8.5,0,0,5605,43746,ab25e0e
+036-release-2.0-power,2026-12-21,ieu_lane,signoff of release 2.0 rebuilt (power 9.763 mW at 900 MHz),78.8,0,8.0,0,0,3479,,7243316
+036-release-2.0-power,2026-12-21,ieu,signoff of release 2.0 rebuilt (power 113.17 mW at 900 MHz),125.3,0,8.5,0,0,,,7243316
+037-lane-power,2026-12-21,ieu_lane,signoff at 900 MHz (power 9.053 mW),71.3,0,8.0,0,0,3398,,917b70e
+037-lane-power,2026-12-21,ieu_lane,signoff at 1.0 GHz (power 10.060 mW),8.7,0,8.0,0,0,3398,,917b70e
+038-top-power,2026-12-21,ieu,routed top before the ECO at 1.0 GHz (layout tool's reading),-81.7,,2.1,3.7% of die over,0,,,cada681
+038-top-power,2026-12-21,ieu,ECO round 1 without downsizing (layout tool's reading),-27.0,,7.9,,,,,cada681
