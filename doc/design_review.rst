@@ -388,7 +388,7 @@ the change (F1 to F3).
        the aim plus that difference. The cluster clock figures report the offset against the aim and fail outside
        12 ps.
      - ``make cluster-clock`` and its twin against the old aim (seen failing); ``make trace-lane-clock``
-     - open: traced, and the check passes on release 2.0 (-37.3 ps) and fails on its twin; the new cluster is not yet closed
+     - open: traced, and the check passes on release 2.0 (-37.3 ps) and fails on its twin; on the top of run 038 the estimate's bias was 39 ps, not 60, and the lanes ended 8 ps after the top, so the stages must be set against the extracted wires
    * - R3
      - The lane's own 1.0 GHz report shows -3.3 ps at SS from a queue entry to ``scan_out[4]`` against its 820 ps
        budget, while the README says the reports passed. The lane's ``func`` constraints time the scan paths that

@@ -322,7 +322,9 @@ paths, and at 1.0 GHz both classes then keep about the same slack (top to lane +
 ports +2.8 to +22.6 ps in release 2.0; moving the lanes 52 ps earlier would fail the first by about 38 ps). The
 worst hold at FF, +8.4 ps in release 2.0, is a top-to-lane path (``disp_opcode``), which a later lane would cost.
 The stage count takes the aim plus the estimate's 60 ps, and ``make cluster-clock`` fails where the offset at SS lies
-more than 12 ps from the aim, three quarters of a delay stage. Paths from the top into a lane see that offset as a gain in setup and a loss in
+more than 12 ps from the aim, three quarters of a delay stage. On the top of run 038 the estimate ran only 39 ps
+above the extracted wires and the lanes ended 8 ps after the top, so the stages still have to be set against the
+extracted wires. Paths from the top into a lane see that offset as a gain in setup and a loss in
 hold (worst hold path into a lane at SS +40.6 ps of slack with +25.5 ps of skew), and paths from a lane into the top
 the reverse (worst setup path at SS +133.7 ps of slack at 900 MHz with -40.6 ps of skew). Inside a lane and inside
 the top the skew stays within 10 ps either way. The sign-off's own clock skew (21.4 ps at SS) is taken over the top's

@@ -50,11 +50,48 @@ build folder of its own from the same routed top:
 After round 2's swap the worst ends were the ``rf_raddr`` ports of the east lanes (-27.4 ps and better), which the
 layout tool reads about 55 ps stricter than the sign-off, and three internal ends: ``u_repeater_east.valid_q[6]``
 (-21.4 ps), ``g_lane_flush[6].rob_q[7]`` (-7.4 ps) and ``u_repeater_east.valid_q[4]`` (-3.3 ps). The downsizing is
-off by default since. The flow's own ECO of this layout, without the downsizing, was still running when this record
+off by default since.
+
+Round 2 gained under 1 ps on round 1, so the stage stopped there and kept round 1, as its new rule has it:
+
+::
+
+    eco: round 2 at setup -27.4 ps, hold 10.8 ps, 0 pins over the slew limit
+    eco: stop: round 2 gained under 1 ps on the best round; best round 6_eco.round1.odb
+    eco: final at setup -26.8 ps, hold 6.5 ps, 0 pins over the slew limit
+
+The sign-off's slack runs of that top (``--only slack``, the lanes by their moved views) read:
+
+::
+
+    ieu       PASS  slack  36 of 36 items passed; setup +87.2 ps, hold +6.6 ps
+    ieu_1ghz  FAIL  slack  setup/func/SS: -23.8 ps, core_rst_n to u_repeater_east.valid_q[6]; 4 of 11114 endpoints miss, by 45.2 ps in all
+
+The ``rf_raddr`` ports pass at the sign-off. The four misses are the reset from the port, which the repeaters take
+straight from the pin at the south edge, to the east repeater at mid-height of its spine: 439 ps of ``BUFx12f``
+chain from the port, then two ``BUFx3`` on the last wires (72 ps for the first). The ECO's setup repair spent its
+rounds on the ports, which the layout tool reads worst, and left these. The flow's own ECO of this layout ran the
+same rounds (its log equals this one to the last digit as far as it had gone) and was still running when this record
 was written.
+
+Lane clock offset
+-----------------
+
+``make trace-lane-clock`` on the kept round of that top, at SS:
+
+::
+
+    global routes, estimated   top registers 449.9 ps, lane pins 231.8 ps, inside the lanes 187.5 ps, lane registers 419.3 ps, gap  30.6 ps
+    extracted wires            top registers 389.1 ps, lane pins 210.1 ps, inside the lanes 187.1 ps, lane registers 397.2 ps, gap  -8.2 ps
+
+The estimate read the top's registers 61 ps late here, against 85 ps on release 2.0's top, so the gap that it read
+ran 39 ps above the real one, not the 60 ps that the new lead counts. The lanes switch 8 ps after the top's
+registers, 22 ps from the aim, and ``make cluster-clock`` would fail on this top. Counting a fixed bias does not
+hold the aim; the stages must be set against the extracted wires.
 
 Not run
 -------
 
-The top's sign-offs, the flat analysis with the stated lane power, the own checks, the cluster clock figures and the
-power figures of the cluster at both grades were not run on this layout, since it does not close.
+The top's whole sign-offs, the flat analysis with the stated lane power, the own checks, the cluster clock figures
+and the power figures of the cluster at both grades were not run on this layout, since it does not close at
+1.0 GHz.

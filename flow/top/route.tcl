@@ -60,7 +60,8 @@ global_route -start_incremental
 # top-to-lane setup paths at 1.0 GHz and the lane-to-top paths have about equal slack (floorplan chapter). The
 # global routes' estimate reads the top's registers some 85 ps and the lane pins some 20 ps later than the
 # extracted wires do (run 036), so the gap that it reads runs about 60 ps above the real one, and the lead given
-# here is the aim plus that.
+# here is the aim plus that. On the top of run 038 it ran only 39 ps above, which missed the aim by 22 ps, so the
+# cluster clock figures, not this stage, decide whether the aim holds.
 balance_lanes func_slow $::env(LANE_LIB) $build/5_route.balance.rpt \
     {global_route -end_incremental; estimate_parasitics -global_routing; global_route -start_incremental} 30.0
 

@@ -136,8 +136,9 @@ Weaknesses found along the way:
   model lies within 0.6 ps of the flat timing, and why that case is gone was not traced.
 - The lanes' clock offset comes from the route stage, which adds its delay stages on global routes whose estimate
   reads the top's registers 85 ps and the lane pins 20 ps late (run 036). The stage count now aims at the lanes
-  30 ps after the top by counting a 60 ps bias measured on two builds (55 and 65 ps); a build whose estimate errs
-  otherwise is caught by `make cluster-clock`, not by the stage.
+  30 ps after the top by counting a 60 ps bias, but on the top of run 038 the bias was 39 ps and the lanes ended
+  8 ps after the top, 22 ps from the aim, which `make cluster-clock` fails. The stages must be set against the
+  extracted wires; R2 stays open.
 - The model writer reads the lane's `cfg_throttle` and `flush_*` inputs better than the netlist for a reason inside
   the writer that was not found; the shifts cover it (`tools/README.rst`).
 - The ECO's patched routes route the top's 3,000 port nets again in each round, because the router finds them open
