@@ -51,3 +51,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 037-lane-power,2026-12-21,ieu_lane,signoff at 1.0 GHz (power 10.060 mW),8.7,0,8.0,0,0,3398,,917b70e
 038-top-power,2026-12-21,ieu,routed top before the ECO at 1.0 GHz (layout tool's reading),-81.7,,2.1,3.7% of die over,0,,,cada681
 038-top-power,2026-12-21,ieu,ECO round 1 without downsizing (layout tool's reading),-27.0,,7.9,,,,,cada681
+038-top-power,2026-12-21,ieu,signoff slack at 1.0 GHz of the kept ECO round (--only slack),-23.8,-45.2,6.6,,,,,cada681
+038-top-power,2026-12-21,ieu,signoff slack at 900 MHz of the kept ECO round (--only slack),87.2,0,6.6,,,,,cada681
