@@ -32,11 +32,12 @@ lib = { slow = "build/ieu_lane/views/bound/ieu_lane_ss.lib", typical = "build/ie
 # the lane's run of this grade, never the other grade's
 report = "build/signoff/ieu_lane/report.json"
 
-# Each lane draws the power of a whole run of its own at the 900 MHz workload, stated here with about 2% in hand,
-# because the default takes it from a run on this very GDS, and without one it counts none. The lane's run of this
-# grade on the layout of run 034 gave 9.76 mW.
+# Each lane is counted at the power that the busiest lane of the flat analysis draws at the 900 MHz workload,
+# rounded up, because the default takes a lane's power from a run on this very GDS and without one counts none. The
+# IR check fails where any lane of the flat analysis draws more. On the layouts of run 038 the busiest was
+# u_lane4 at 9.297 mW, where the lane's own run gave 9.053 mW.
 [power]
-macro_mw.ieu_lane = 10.0
+macro_mw.ieu_lane = 9.3
 
 # the bump landing points that the grid step writes
 [[rebuilt]]
