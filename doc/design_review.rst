@@ -437,7 +437,7 @@ the change (F1 to F3).
      - The means aim at the lane's cells and clock tree and at the top's repair, after the breakdown of run 036.
        No Vt swap is counted as a saving.
      - run 036 (breakdown before any layout change), runs 037 and 038
-     - passes for the lane (run 037); the top is open
+     - passes for the lane (run 037); the top's own cells rose 2.6 mW on the layout of run 038, so the cluster is at 110.2 mW against 107.6 mW
    * - P2
      - The target and its baseline were measured on different bases, and lane pins' nets may be counted twice.
      - medium
@@ -445,13 +445,13 @@ the change (F1 to F3).
        analysis; the flat total at 1.0 times the workload is reported beside it. Where boundary nets are counted is
        stated in :doc:`integration`.
      - ``make check-ir`` at both grades; both top sign-offs
-     - open: the rule and the boundary statement are in; the figures await a closed cluster
+     - open: the configurations state the busiest flat lane of run 038 (9.3 and 10.4 mW), and the flat totals stay under the top's figures there (110.06 and 122.30 mW against 110.21 and 122.99 mW), on a layout that misses 1.0 GHz
    * - P3
      - 5% under 125.7 mW (119.4 mW) is tighter than 107.6 mW scaled by the clock.
      - low
      - The 1.0 GHz target is 119.6 mW.
      - ``ieu_1ghz`` power figure
-     - open: the target is set; the figure awaits a closed cluster
+     - open: 123.0 mW on the unsigned layout of run 038
    * - P4
      - A gate on the copy enabled by one slot's load would lose a lone dispatch on another slot; the locked
        sustained run cannot tell the enables apart.

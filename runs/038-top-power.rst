@@ -89,9 +89,64 @@ ran 39 ps above the real one, not the 60 ps that the new lead counts. The lanes 
 registers, 22 ps from the aim, and ``make cluster-clock`` would fail on this top. Counting a fixed bias does not
 hold the aim; the stages must be set against the extracted wires.
 
+Power
+-----
+
+The flat analysis of the IR check (activity from three start states, each instance at its most) ran on that top
+with the lane of run 037, and the sign-off's power runs (``--only power``) on the top, both at each grade:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0, 900 MHz
+     - this top, 900 MHz
+     - release 2.0, 1.0 GHz
+     - this top, 1.0 GHz
+   * - lane's own run
+     - 9.763 mW
+     - 9.053 mW
+     - 10.848 mW
+     - 10.060 mW
+   * - lanes of the flat analysis
+     - 9.902 to 10.017 mW
+     - 9.188 to 9.297 mW
+     - to 11.130 mW
+     - 10.210 to 10.332 mW
+   * - top's cells, sign-off
+     - 33.17 mW
+     - 35.81 mW
+     - 36.87 mW
+     - 39.79 mW
+   * - stated lane power
+     - 10.0 mW
+     - 9.3 mW
+     - 11.1 mW
+     - 10.4 mW
+   * - cluster, top's cells and eight stated lanes
+     - 113.17 mW
+     - 110.21 mW
+     - 125.66 mW
+     - 122.99 mW
+   * - flat total at 1.0 times the workload
+     - 113.13 mW
+     - 110.06 mW
+     -
+     - 122.30 mW
+   * - target
+     -
+     - 107.6 mW
+     -
+     - 119.6 mW
+
+The lanes give back 5.7 mW at 900 MHz, but the top's own cells take 2.6 mW more, nearly all in repeaters
+(24,728 cells and 24.2 mW against 22,035 and 22.0 mW) and the clock tree (313 buffers against 251). The cluster
+comes to 110.2 mW, 2.6 mW over the target, and 123.0 mW at 1.0 GHz, 3.4 mW over. The top's rise follows its worse
+placement: the same base congestion and slower repeater chains as above. These figures are of a top that misses
+1.0 GHz and were not signed off.
+
 Not run
 -------
 
-The top's whole sign-offs, the flat analysis with the stated lane power, the own checks, the cluster clock figures
-and the power figures of the cluster at both grades were not run on this layout, since it does not close at
-1.0 GHz.
+The top's whole sign-off at 1.0 GHz, the IR check's comparison with the sign-off and its grid analysis, the other
+own checks and the cluster clock figures were not run on this layout, since it does not close at 1.0 GHz.
