@@ -99,7 +99,7 @@ the sign-off (`tools/README.rst`). In release 2.0 the worst lane path ran to `sc
 ## Status
 
 Closed: the specification and interface, the reference model, the RTL of both levels (frozen at ad2c3dc, changed
-for the 1.0 GHz grade at e7f7e17 without changing any port's behaviour), the self-checking testbench with twelve runs,
+for the 1.0 GHz grade at e7f7e17 and for the clock gate of R5 at b017344 without changing any port's behaviour), the self-checking testbench with twelve runs,
 constraints of both levels in both modes and both grades, both levels from synthesis to GDS with the top's ECO
 stage, a whole sign-off of each level at each grade, the project's own checks at both grades, the hand-off views
 with timing models that bound the layout, the cluster-wide clock figures, the reports at SS, TT and FF, and CI.
@@ -180,6 +180,10 @@ Weaknesses found along the way:
     make cluster-clock  # clock arrival at every register of the flat cluster
     make own-checks     # the project's checks of the assembled cluster at both grades, IR among them
     make check-rob-compare  # the ROB-age functions against their definitions over every pair
+    make check-lone-dispatch    # a lone op on each dispatch slot, its source announced only in its dispatch cycle
+    make check-release-compare  # the cluster's RTL co-simulated against release 2.0's, every output in every cycle
+    make power-breakdown IR_GRADE=ieu   # power by clock network, registers, logic by unit and leakage by Vt
+    make trace-lane-clock   # the lanes' clock offset on the routed top, estimated and extracted
     python3 model/generate.py --out tests/cases    # bench vectors from the reference model
 
 Builds go to `build/`. The hand-off views are GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC for both
