@@ -145,6 +145,69 @@ comes to 110.2 mW, 2.6 mW over the target, and 123.0 mW at 1.0 GHz, 3.4 mW over.
 placement: the same base congestion and slower repeater chains as above. These figures are of a top that misses
 1.0 GHz and were not signed off.
 
+``make power-breakdown IR_GRADE=ieu`` on this layout, as in run 036 (the top's ``g_lane_flush`` copies left out):
+
+::
+
+    group         part                                    lane run  flat u_lane0  flat u_lane1  flat u_lane2  flat u_lane3  flat u_lane4  flat u_lane5  flat u_lane6  flat u_lane7
+    ------------------------------------------------------------------------------------------------------------------------------------------------------------------------------
+    clock         clock tree buffers                         0.904         0.904         0.905         0.904         0.905         0.905         0.906         0.905         0.905
+    clock         clock gates                                0.199         0.199         0.199         0.199         0.199         0.199         0.199         0.199         0.199
+    clock         register clock pins                        1.496         1.498         1.501         1.499         1.499         1.500         1.502         1.501         1.500
+    clock         (clock network in all)                     2.598         2.601         2.605         2.602         2.603         2.603         2.607         2.605         2.603
+    registers     u_operand                                  0.318         0.319         0.319         0.320         0.324         0.329         0.326         0.325         0.325
+    registers     u_queue                                    0.980         0.980         0.981         0.983         0.980         0.989         0.986         0.986         0.979
+    registers     u_result                                   0.117         0.118         0.126         0.123         0.134         0.129         0.131         0.128         0.132
+    logic         (ports)                                    0.225         0.226         0.237         0.233         0.246         0.242         0.243         0.240         0.244
+    logic         (unreached)                                0.000         0.000         0.000         0.000         0.001         0.001         0.000         0.000         0.001
+    logic         u_operand                                  0.429         0.430         0.442         0.432         0.443         0.447         0.446         0.443         0.441
+    logic         u_queue                                    3.678         3.725         3.733         3.735         3.727         3.731         3.725         3.730         3.720
+    logic         u_result                                   0.646         0.649         0.654         0.655         0.679         0.683         0.685         0.673         0.681
+    of the logic  hold buffers                               0.058         0.058         0.059         0.058         0.059         0.059         0.059         0.059         0.059
+    of the logic  port buffers                               0.512         0.513         0.524         0.520         0.531         0.532         0.533         0.530         0.530
+    of the logic  repair buffers (rebuffer)                  1.650         1.656         1.662         1.662         1.660         1.660         1.659         1.660         1.654
+    leakage       LVT                                        0.025         0.025         0.025         0.025         0.025         0.025         0.025         0.025         0.025
+    leakage       SLVT                                       0.034         0.033         0.033         0.033         0.033         0.033         0.033         0.034         0.033
+    total                                                    9.053         9.108         9.156         9.142         9.197         9.214         9.209         9.189         9.185
+    power in mW at TT; dynamic power except in the leakage rows; 'of the logic' rows are parts of the logic rows above them; the boundary row is outside the total
+
+::
+
+    group         part                                  top run   flat top
+    ----------------------------------------------------------------------
+    clock         clock tree buffers                      2.618      2.620
+    clock         clock gates                             1.047      1.047
+    clock         register clock pins                     2.953      2.955
+    clock         (clock network in all)                  6.618      6.623
+    registers     u_bypass_east                           0.416      0.417
+    registers     u_bypass_west                           0.408      0.409
+    registers     u_dispatch_east                         0.366      0.366
+    registers     u_dispatch_west                         0.382      0.383
+    registers     u_redirect_pick                         0.009      0.009
+    registers     u_repeater_east                         0.148      0.148
+    registers     u_repeater_west                         0.133      0.133
+    registers     u_wake_output                           0.155      0.155
+    logic         (lanes)                                13.943     13.980
+    logic         (ports)                                 2.481      2.554
+    logic         (top level)                             0.097      0.097
+    logic         u_bypass_east                           2.520      2.523
+    logic         u_bypass_west                           2.579      2.583
+    logic         u_dispatch_east                         1.266      1.267
+    logic         u_dispatch_west                         1.099      1.101
+    logic         u_redirect_pick                         0.568      0.584
+    logic         u_repeater_east                         0.756      0.758
+    logic         u_repeater_west                         0.837      0.838
+    logic         u_wake_output                           0.588      0.590
+    of the logic  hold buffers                            0.296      0.297
+    of the logic  repair buffers (rebuffer)              20.553     20.662
+    leakage       LVT                                     0.043      0.043
+    leakage       SLVT                                    0.214      0.213
+    total                                                35.811     35.960
+    power in mW at TT; dynamic power except in the leakage rows; 'of the logic' rows are parts of the logic rows above them; the boundary row is outside the total
+
+Against run 036, the top's logic that drives the lanes' inputs rose from 12.1 to 13.9 mW and its port logic from
+2.1 to 2.5 mW, while the lanes' clock network fell from 2.9 to 2.6 mW and their queue logic from 4.0 to 3.7 mW.
+
 Not run
 -------
 
