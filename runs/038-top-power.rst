@@ -74,6 +74,12 @@ rounds on the ports, which the layout tool reads worst, and left these. The flow
 same rounds (its log equals this one to the last digit as far as it had gone) and was still running when this record
 was written.
 
+The flow's own build then finished the same way (its ECO log equals the one above to the last digit) and was signed
+off whole at 900 MHz, without ``--record``, with each lane stated at 9.3 mW: every check passed but the comparison
+with release 2.0's recorded figures (power 110.21 against 113.17 mW, cell area 5,789.1 against 5,604.7 um2), setup
++87.2 ps, hold +6.6 ps (``038-signoff-excerpt.txt``). It was not recorded, since the 1.0 GHz grade of the same layout
+fails.
+
 Lane clock offset
 -----------------
 

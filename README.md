@@ -41,7 +41,8 @@ Release 2.1, the power recovery, is under way and not released. Its target is th
 signed off at both grades, 9.053 mW at 900 MHz and 10.060 mW at 1.0 GHz against 9.763 and 10.848 mW (run 037). The
 cluster is not: its top, rebuilt at commit cada681 on the new lane and the gated RTL of R5, routed 60 ps worse than
 release 2.0's, and its ECO stopped with the sign-off reading -23.8 ps at 1.0 GHz on four reset paths into the east
-repeater (+87.2 ps at 900 MHz). On that unsigned layout the cluster draws 110.2 mW at 900 MHz and 123.0 mW at
+repeater; at 900 MHz every check of its whole sign-off passes but the comparison with release 2.0's recorded
+figures. On that layout the cluster draws 110.2 mW at 900 MHz and 123.0 mW at
 1.0 GHz with each lane stated at its grade's busiest flat lane (9.3 and 10.4 mW), against targets of 107.6 and
 119.6 mW: the lanes gave back 5.7 mW and the top's own cells took 2.6 mW more (run 038). `doc/design_review.rst`
 gives the state of each finding of the release 2.0 review.
