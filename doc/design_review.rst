@@ -407,7 +407,7 @@ the change (F1 to F3).
      - Said plainly in the record of run 035 and in the README. Release 2.1 is run from one commit with nothing
        changed in the clone, and its record is written after every twin has finished.
      - the release run of 2.1
-     - passes for release 2.0's record and README; release 2.1's run is still to come
+     - passes for release 2.0's record and README, and the twin failed as it must in run 036's rebuild of release 2.0; release 2.1's run is still to come
    * - R5
      - The 90-flop copy of the repeater outputs in each dispatch copy is not clock-gated (V7), though the
        specification asks for clock gating throughout.

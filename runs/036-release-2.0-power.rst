@@ -3,7 +3,9 @@
 
 Release 2.0 was rebuilt from a clean clone of 7243316 (the layout of ab25e0e; the commits after it change records
 only) with an empty build folder, and the lane was signed off again with the power run at both grades. Its whole
-``make signoff`` ran in the same clone. Release 1.1's lane was rebuilt from a clean clone of 3a309db and its power
+``make signoff`` then ran in the same clone, without the release bars: every step passed, the four sign-offs gave
+SIGNOFF PASS with every recorded figure equal, and all ten own checks passed, their failing twins included. The
+IR check's twin, whose outcome in run 035 is unknown, finished here and failed in all three parts as it must. Release 1.1's lane was rebuilt from a clean clone of 3a309db and its power
 run repeated. Each figure below equals the recorded one of its release (lane 9.7634 and 10.848 mW, release 1.1's
 lane 8.9326 mW, release 2.0's lane sign-off PASS with 16 of 16 recorded figures equal). No layout flow had been
 changed when these builds were made; the clock gate of R5 (commit b017344) was committed before this record and
