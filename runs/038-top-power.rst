@@ -74,6 +74,13 @@ rounds on the ports, which the layout tool reads worst, and left these. The flow
 same rounds (its log equals this one to the last digit as far as it had gone) and was still running when this record
 was written.
 
+A further try, in the same build folder from the kept round, took the output ports out of the ECO's setup repair
+for the layout tool's session only, so that the repair worked on the internal ends. Two rounds read -28.2 and
+-28.0 ps and stopped, and the sign-off's slack run then read -29.7 ps at 1.0 GHz on the same reset path (3 of 11,114
+endpoints, 47.4 ps in all). The chain from the port is already ``BUFx12f`` nearly all the way, so the miss is set by
+the distance from the reset pin at the south edge to the east repeater at mid-height, within the reset's 500 ps
+input budget, rather than by sizing. This try is not part of the flow.
+
 The flow's own build then finished the same way (its ECO log equals the one above to the last digit) and was signed
 off whole at 900 MHz, without ``--record``, with each lane stated at 9.3 mW: every check passed but the comparison
 with release 2.0's recorded figures (power 110.21 against 113.17 mW, cell area 5,789.1 against 5,604.7 um2), setup
