@@ -466,6 +466,20 @@ cells whose paths keep more than 25 ps, as the lane's recovery stage does (see `
 are routed with the round's own. Hold repair in each round pads input port paths at their registers and lane pins,
 with the ports' own buffer trees held.
 
+Before its first round the stage measures the lanes' clock against the top's registers on the extracted wires and
+adds one more delay stage at each lane tap for each whole stage, about 16 ps, by which the lanes switch earlier
+than the aim of 15 ps after the top (the first from half a stage on); the route stage sets its stages on the
+global routes, whose estimate runs 39 to 60 ps off (:doc:`integration`, Clock). Stages are not taken out.
+
+After each round's setup repair, what is left on register ends is taken by useful skew: a register whose setup
+stays under 10 ps on the layout tool's reading gets a ``BUFx2`` on its clock pin, one stage at a time and up to
+three, while its own paths out keep the needed time and 20 ps more, its hold at FF keeps 30 ps and its clock lies
+less than 60 ps after the top's mean at SS. Run 038's top missed 1.0 GHz at the sign-off on the reset from the
+south pin to the east repeater's valid registers, 439 ps of ``BUFx12f`` chain into registers whose paths out kept
++219 ps, which no sizing mends: the input's budget counts from the late clock at the reference register and the
+capture from the early clock at the end, 37 ps apart there. The lifted registers sit on port paths, so the
+sign-off configurations list them as clocked apart for pin timing.
+
 The targets are read in the layout tool, which reads output ports about 55 ps stricter than the sign-off (tools'
 notes). Release 2.0 aimed the rounds at 15 ps of setup and 10 ps of hold on that reading. Its routed top never
 reached them, because each round's reroute of the 3,000 port nets moved the port paths by up to 25 ps and undid

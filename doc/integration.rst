@@ -313,22 +313,23 @@ under the 5% derates. The figures are those of the release run 035.
      - -32.7
      - -29.8
 
-The lanes' registers switch 30 to 37 ps after the top's, against 5 to 12 ps in release 1.1. The lanes' own part,
-taken from their timing views, matches the flat timing within 1 ps (run 036). The offset comes from the route stage,
-which adds delay stages between the lane taps and the lanes on the global routes, whose estimate reads the top's
-registers 85 ps and the lane pins 20 ps later than the extracted wires. The aim is now the lanes 30 ps after the
-top's registers at SS, because the late lanes give the top-to-lane setup paths what they take from the lane-to-top
-paths, and at 1.0 GHz both classes then keep about the same slack (top to lane +14.4 ps, lane to top and to the
-ports +2.8 to +22.6 ps in release 2.0; moving the lanes 52 ps earlier would fail the first by about 38 ps). The
-worst hold at FF, +8.4 ps in release 2.0, is a top-to-lane path (``disp_opcode``), which a later lane would cost.
-The stage count takes the aim plus the estimate's 60 ps, and ``make cluster-clock`` fails where the offset at SS lies
-more than 12 ps from the aim, three quarters of a delay stage. On the top of run 038 the estimate ran only 39 ps
-above the extracted wires and the lanes ended 8 ps after the top, so the stages still have to be set against the
-extracted wires. Paths from the top into a lane see that offset as a gain in setup and a loss in
-hold (worst hold path into a lane at SS +40.6 ps of slack with +25.5 ps of skew), and paths from a lane into the top
-the reverse (worst setup path at SS +133.7 ps of slack at 900 MHz with -40.6 ps of skew). Inside a lane and inside
-the top the skew stays within 10 ps either way. The sign-off's own clock skew (21.4 ps at SS) is taken over the top's
-registers alone, with the lanes as their models.
+The lanes' registers switch 30 to 37 ps after the top's in release 2.0, against 5 to 12 ps in release 1.1. The
+lanes' own part, taken from their timing views, matches the flat timing within 1 ps (run 036). The offset comes from
+the route stage, which adds delay stages between the lane taps and the lanes on the global routes, whose estimate
+reads the top's registers 60 to 85 ps and the lane pins some 20 ps later than the extracted wires (runs 036 and
+038). The aim is the lanes 15 ps after the top's registers at SS. On the top of run 038, with the lanes 8 ps after
+the top, the sign-off at 1.0 GHz read +3.4 ps on the worst top-to-lane path (``cfg_enable`` of ``u_lane7``) and
++20.7 ps on the worst lane-to-top path (the lanes' ``rf_raddr`` through the top to its ports), so both keep about
+the same slack with the lanes some 17 ps after the top; the worst hold at FF is a top-to-lane path (``disp_opcode``,
++8.4 ps in release 2.0), which a later lane would cost, so the aim stays on the early side of that. Release 2.0's
+lanes, 37 ps after, left the lane-to-top paths 2.8 ps. The route stage keeps the lanes at or before the aim on the
+global routes, and the ECO stage measures the offset on the extracted wires and adds a stage of about 16 ps for each
+whole stage by which the lanes are early. ``make cluster-clock`` fails where the offset at SS lies more than 12 ps
+from the aim, three quarters of a stage. Paths from the top into a lane see that offset as a gain in setup and a
+loss in hold (worst hold path into a lane at SS +40.6 ps of slack with +25.5 ps of skew), and paths from a lane into
+the top the reverse (worst setup path at SS +133.7 ps of slack at 900 MHz with -40.6 ps of skew). Inside a lane and
+inside the top the skew stays within 10 ps either way. The sign-off's own clock skew (21.4 ps at SS) is taken over
+the top's registers alone, with the lanes as their models.
 
 ``core_rst_n`` is synchronous to ``core_clk`` and active low. The cluster has no reset synchronizer, so the chip must
 assert and release it from a register on ``core_clk``, within the reset input budget of 500 ps, and hold it low for

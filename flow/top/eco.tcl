@@ -4,6 +4,7 @@ if {[info exists ::env(TOP_BUILD)]} { set build [file normalize $::env(TOP_BUILD
 source $root/flow/common/procs.tcl
 source $root/flow/top/routing.tcl
 source $root/flow/common/downsize.tcl
+source $root/flow/top/clock.tcl
 
 # kit and lane views, slow and fast corners
 foreach lef {asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef} {
@@ -63,9 +64,38 @@ proc routed_slack {} {
         read_sdc -mode $mode [flow_sdc ieu $mode]
     }
     set_mode func
+    credit_outputs
     read_spef $build/final.spef
     list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
         [sta::max_slew_violation_count]
+}
+
+# The output budgets count from the clock at the reference register. The sign-off takes its late arrival there, the
+# layout tool its early one with the reconvergence credit, so the layout tool read every output port some 45 to 55 ps
+# stricter (runs 034 and 039: rf_raddr_valid[11] at -28.5 ps against +16.3 ps), and the repair spent its rounds on
+# ports that pass while the paths into the lanes missed. In this session each output's setup budget is taken again
+# with the spread between the reference register's early and late clock less 10 ps, so that the ports read some
+# 5 to 10 ps stricter than the sign-off's. The hold budgets and the shift mode are kept as written.
+proc credit_outputs {} {
+    global constraints
+    if {![info exists ::outside]} { error "eco: the constraints set no reference for the port budgets" }
+    set reference [lindex $::outside end]
+    with_output_to_variable text { report_arrival -scene func_slow -digits 3 $reference }
+    if {![regexp {\(core_clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+        error "eco: no rising core_clk arrival at the reference register"
+    }
+    set credit [expr {$late - $early - 10.0}]
+    set file [open [flow_sdc ieu func]]
+    set lines [split [read $file] \n]
+    close $file
+    set count 0
+    foreach line $lines {
+        if {![regexp {^set_output_delay \{\*\}\$outside -max ([0-9.]+) (.+)$} $line -> budget ports]} continue
+        uplevel #0 [list eval "set_output_delay {*}\$outside -max [expr {$budget - $credit}] $ports"]
+        incr count
+    }
+    if {!$count} { error "eco: no output budget found to take again" }
+    puts [format "eco: %d output budgets read with %.1f ps of the reference register's clock spread" $count $credit]
 }
 
 # the pins of a net, ports included, as a sorted list of names
@@ -118,10 +148,22 @@ proc eco_round {} {
         puts "eco: [llength $smaller] cells sized down"
         set ::recover_power 0
     }
+    if {$::lane_stages_due > 0} {
+        for {set stage 0} {$stage < $::lane_stages_due} {incr stage} {
+            set cells [add_lane_delay_stage BUFx12f_ASAP7_75t_L]
+            set_dont_touch [get_cells [lmap inst $cells { $inst getName }]]
+            set_dont_touch [get_nets [lmap inst $cells { [[$inst findITerm Y] getNet] getName }]]
+        }
+        puts "eco: $::lane_stages_due lane delay stages added"
+        set ::lane_stages_due 0
+    }
     # Rerouted nets come back longer than their first routes: run 021 left two pins 1 to 14 ps over the slew limit
     # at SS. Limits are repaired on the extracted wires with 10% in hand, ahead of timing.
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin 20 -skip_pin_swap
+    # what the repair leaves on register ends, useful skew takes where those registers' own paths allow it
+    set lifted [lift_clocks 10.0]
+    puts "eco: [llength $lifted] registers with a lifted clock"
     unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
     repair_port_hold 12 HB1xp67_ASAP7_75t_L
     set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
@@ -178,6 +220,81 @@ proc eco_round {} {
     }
 }
 
+# Useful skew for the registers that the repair cannot reach. A register whose setup misses on the extracted wires
+# and whose own paths out have time to spare gets a buffer on its clock pin, one stage at a time, up to three. Run
+# 038's sign-off missed by 23.8 ps at 1.0 GHz on the reset paths from the south pin to the east repeater's valid
+# registers, 439 ps of BUFx12f chain that is bound by distance, into registers whose own paths out kept +219 ps. An
+# input's budget counts from the late clock at the reference register and the capture from the early clock at the
+# end, 37 ps apart there at SS. A register is lifted only while its clock, midway between early and late, lies less
+# than 60 ps after the top's mean at SS, and while its hold at FF and its paths out keep the target and 20 ps more.
+# The lifted registers sit on port paths, so the sign-off configurations list them as clocked apart for pin timing.
+proc clock_arrival_at {pin scene} {
+    with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
+    if {![regexp {\(core_clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} { return "" }
+    expr {($early + $late) / 2.0}
+}
+
+proc path_slack {args} {
+    set paths [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $paths]} { return 1e9 }
+    get_property [lindex $paths 0] slack
+}
+
+set lift_stages {}
+proc lift_clocks {target} {
+    set block [ord::get_db_block]
+    set mean [mean_clock_arrival core_clk func_slow]
+    set lifted {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $target] {
+        set end [get_property $path endpoint]
+        set iterm [sta::sta_to_db_pin $end]
+        if {$iterm eq "NULL" || [[$iterm getMTerm] getName] ne "D"} continue
+        set inst [$iterm getInst]
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL" || [[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        set register [$end instance]
+        set clock_pin [get_pins -of_objects $register -filter "lib_pin_name==CLK"]
+        set tag [regsub -all {[^A-Za-z0-9_]+} $name _]
+        if {![dict exists $::lift_stages $name]} { dict set ::lift_stages $name 0 }
+        set stage [expr {[dict get $::lift_stages $name] + 1}]
+        for {} {$stage <= 3} {incr stage} {
+            set slack [path_slack -to $end -path_delay max]
+            if {$slack >= $target} break
+            set arrival [clock_arrival_at $clock_pin func_slow]
+            set out [path_slack -from $clock_pin -path_delay max]
+            set hold [path_slack -to $end -path_delay min -scene func_fast]
+            if {$arrival eq "" || $arrival > $mean + 60.0 || $out < $target - $slack + 20.0 || $hold < 30.0} {
+                puts [format "eco: clock of %s not lifted: setup %.1f ps, clock %.1f ps against a mean of %.1f ps, paths out %.1f ps, hold at FF %.1f ps" \
+                    $name $slack $arrival $mean $out $hold]
+                break
+            }
+            set net [$clock getNet]
+            set kept [$net isDoNotTouch]
+            $net setDoNotTouch 0
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $clock_pin] \
+                -buffer_name clock_lift_${stage}_$tag -net_name clock_lift_net_${stage}_$tag
+            $net setDoNotTouch $kept
+            set buffer NULL
+            foreach driver [[$clock getNet] getITerms] {
+                if {[$driver isOutputSignal]} { set buffer [$driver getInst] }
+            }
+            if {$buffer eq "NULL" || [$buffer getName] eq $name || [[$buffer getMaster] getName] ne "BUFx2_ASAP7_75t_L"} {
+                error "eco: no buffer inserted on the clock of $name"
+            }
+            [[$buffer findITerm Y] getNet] setSigType CLOCK
+            [[$buffer findITerm Y] getNet] setDoNotTouch 1
+            $buffer setDoNotTouch 1
+            set clock_pin [get_pins -of_objects $register -filter "lib_pin_name==CLK"]
+            puts [format "eco: clock of %s lifted by stage %d (%s): setup %.1f ps, clock %.1f ps now %.1f ps against a mean of %.1f ps" \
+                $name $stage [$buffer getName] $slack $arrival [clock_arrival_at $clock_pin func_slow] $mean]
+            dict set ::lift_stages $name $stage
+            lappend lifted $name
+        }
+    }
+    return [lsort -unique $lifted]
+}
+
 # Cells on late paths move to SLVT in place, which keeps every wire, since both flavours share one layout. The
 # resizer's own Vt swap also added hold buffers and took their wires away, so the masters are swapped here.
 proc swap_vt {target} {
@@ -203,8 +320,8 @@ proc swap_vt {target} {
     puts "eco: $swapped cells swapped to SLVT"
 }
 
-# The router's timer reads the output ports some 55 ps stricter than the sign-off's (run 034), so the setup target
-# is met slack on its reading; a higher target from the environment makes the rounds go on.
+# The setup target is met slack on the layout tool's reading with the outputs' budgets taken again (credit_outputs);
+# a higher target from the environment makes the rounds go on.
 set setup_target 0.0
 if {[info exists ::env(ECO_SETUP_TARGET)]} { set setup_target $::env(ECO_SETUP_TARGET) }
 
@@ -212,6 +329,17 @@ if {!$finish} {
     lassign [routed_slack] setup hold slew
     puts "eco: routed top at setup $setup ps, hold $hold ps, $slew pins over the slew limit"
     report_checks -path_delay min_max -group_path_count 20 -digits 1 > $build/6_eco.before.rpt
+
+    # The lanes' clock against the top's on the extracted wires (R2 of the design review). The route stage sets the
+    # delay stages at the lane taps on the global routes, whose estimate runs 39 to 60 ps off (runs 036 and 038), so
+    # the stages are set here once more: one more stage of about 16 ps for each whole stage by which the lanes
+    # switch earlier than the aim, the first from half a stage on. Stages are not taken out; lanes later than the
+    # aim by more than the tolerance fail the cluster clock figures.
+    set lane_aim -15.0
+    lassign [lane_clock_gap func_slow $::env(LANE_LIB)] gap top lane
+    set lane_stages_due [expr {$gap - $lane_aim < 8.0 ? 0 : int(($gap - $lane_aim + 8.0) / 16.0)}]
+    puts [format "eco: lanes' clock on the extracted wires: top registers %.1f ps, lane registers %.1f ps, lanes %.1f ps after the top against an aim of %.1f ps; %d stages to add" \
+        $top $lane [expr {-$gap}] [expr {-$lane_aim}] $lane_stages_due]
 
     # A round swaps the late cells to SLVT first, which keeps every wire, and is done if that meets every target.
     # Only hold, limits and what the swap leaves short take a repair, whose reroute moves the port paths by up to

@@ -130,7 +130,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--table", nargs=2, action="append", default=[], metavar=("CORNER", "TSV"))
     parser.add_argument("--out", required=True)
-    parser.add_argument("--aim-ps", type=float, default=-30.0,
+    parser.add_argument("--aim-ps", type=float, default=-15.0,
                         help="top's registers minus the lanes' at SS; negative where the lanes switch later")
     parser.add_argument("--tolerance-ps", type=float, default=12.0)
     arguments = parser.parse_args()
