@@ -53,3 +53,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 038-top-power,2026-12-21,ieu,ECO round 1 without downsizing (layout tool's reading),-27.0,,7.9,,,,,cada681
 038-top-power,2026-12-21,ieu,signoff slack at 1.0 GHz of the kept ECO round (--only slack),-23.8,-45.2,6.6,,,,,cada681
 038-top-power,2026-12-21,ieu,signoff slack at 900 MHz of the kept ECO round (--only slack),87.2,0,6.6,,,,,cada681
+039-top-closure,2026-12-21,ieu,ECO round 2 with output budgets read as the sign-off reads them (layout tool's reading),6.4,,10.0,,,,,248b5f2
+039-top-closure,2026-12-21,ieu,whole signoff at 1.0 GHz with --record,6.6,0,9.0,,0,5792.7,,248b5f2
+039-top-closure,2026-12-21,ieu,whole signoff at 900 MHz with --record,117.6,0,9.0,,0,5792.7,,248b5f2
