@@ -356,7 +356,8 @@ Release 2.0 review and power recovery
 A reading of release 2.0 as chip integration would take it found R1 to R6, numbered within this section. A review of
 the plan for the power recovery of release 2.1, which read only the requirements and that plan, found P1 to P5.
 The RTL change that R5 asks for had one review of its own, which read only the requirements, the specification and
-the change (F1 to F3).
+the change (F1 to F3). W1 to W3 were found in the work on the cluster's layout (run 039), by reading its paths and
+the sign-off's reports.
 
 .. list-table::
    :header-rows: 1
@@ -381,14 +382,15 @@ the change (F1 to F3).
      - The lanes' registers switch 30 to 37 ps after the top's, though the top's tree aims for the lanes 15 ps
        ahead, and the cause was not traced.
      - medium
-     - Traced (run 036): the route stage balances on global routes, whose estimate reads the top's registers 85 ps
-       and the lane pins 20 ps later than the extracted wires, while the lane's own part from its view matches the
-       flat timing within 1 ps. The aim is now the lanes 30 ps after the top at SS, where the top-to-lane setup
-       paths at 1.0 GHz and the lane-to-top paths have about equal slack (P5), and the lead on the global routes is
-       the aim plus that difference. The cluster clock figures report the offset against the aim and fail outside
-       12 ps.
+     - Traced (run 036): the route stage balances on global routes, whose estimate reads the top's registers 60 to
+       85 ps and the lane pins 20 ps later than the extracted wires, while the lane's own part from its view
+       matches the flat timing within 1 ps. The aim is the lanes 15 ps after the top at SS, where the worst
+       top-to-lane and lane-to-top setup paths at 1.0 GHz keep about equal slack and the top-to-lane hold at FF
+       loses least (P5, run 039). The route stage keeps the lanes at or before the aim on the global routes, and
+       the ECO stage measures the offset on the extracted wires and adds the stages still due. The cluster clock
+       figures report the offset against the aim and fail outside 12 ps.
      - ``make cluster-clock`` and its twin against the old aim (seen failing); ``make trace-lane-clock``
-     - open: traced, and the check passes on release 2.0 (-37.3 ps) and fails on its twin; on the top of run 038 the estimate's bias was 39 ps, not 60, and the lanes ended 8 ps after the top, so the stages must be set against the extracted wires
+     - passes on the top of run 039 (lanes 14.2 ps after the top at SS, the ECO added no stage); the twin against release 2.0's aim fails
    * - R3
      - The lane's own 1.0 GHz report shows -3.3 ps at SS from a queue entry to ``scan_out[4]`` against its 820 ps
        budget, while the README says the reports passed. The lane's ``func`` constraints time the scan paths that
@@ -428,7 +430,7 @@ the change (F1 to F3).
        round now ends the stage when its swap meets every target without a reroute, and the stage stops when a
        round gains under 1 ps on the best one; it says why it stops (:doc:`floorplan`, Routing).
      - the ECO log of the release run (``eco: stop:``)
-     - open: the new rule has not yet run on a top that closes (run 038)
+     - passes: the ECO of run 039 stopped in round 2, which met every target after its repair; the release run's log is to come
    * - P1
      - Release 2.0's power scales with the clock, so leakage at TT is near zero and Vt swaps save nothing; at the
        workload every slot loads in nearly every cycle, so a dispatch-side gate saves little; the rise is in the
@@ -463,10 +465,10 @@ the change (F1 to F3).
      - Moving the lanes 52 ps earlier would fail the top-to-lane paths at 1.0 GHz by about 38 ps, and their repair
        costs power.
      - medium
-     - The cause is traced first (R2), and the aim is chosen from both directions' slack: the lanes 30 ps after the
-       top at SS.
+     - The cause is traced first (R2), and the aim is chosen from both directions' slack: the lanes 15 ps after the
+       top at SS (run 039).
      - cluster clock figures; flat timing at both grades and FF hold
-     - open: the aim is set; the figures await a closed cluster
+     - passes on the top of run 039 (cluster clock figures, sign-off at both grades); the flat timing awaits the release run
    * - F1
      - The enable of the new gate is slot 0's gate-enable path plus a four-input OR, and drives 90 flops; its
        clock-gating check at 1.0 GHz must close.
@@ -488,3 +490,33 @@ the change (F1 to F3).
      - None needed; counted as no saving in the power figures (P1).
      - none
      - passes
+   * - W1
+     - The layout tool takes the output budgets from the early clock at the reference register with the
+       reconvergence credit, where the sign-off takes its late clock, so it read every output port 40 to 55 ps
+       stricter; the ECO spent its rounds on ports that pass while the paths into the lanes missed (run 039's first
+       try: ``rf_raddr_valid[11]`` at -28.5 ps there and +16.3 ps at the sign-off, ``rf_rdata[700]`` to ``u_lane5``
+       at -15.8 and -15.5 ps).
+     - high
+     - The ECO takes each output's setup budget again in its own session, less the reference register's spread
+       between early and late clock, and 10 ps of it back (:doc:`floorplan`, Routing). The constraints themselves
+       are unchanged.
+     - the ECO log (``eco: ... output budgets read with ...``); sign-off slack of both grades
+     - passes: on that reading the worst ends of run 039 equal the sign-off's within 1 ps
+   * - W2
+     - An input's budget counts from the late clock at the reference register and its capture from the early clock
+       at the end register; where the path is bound by distance, as the reset from the south pin to the east
+       repeater is (439 ps of ``BUFx12f`` chain), no sizing mends it (run 038: -23.8 ps at 1.0 GHz).
+     - high
+     - Useful skew in the ECO: a buffer on the clock pin of a register that still misses after the repair, while
+       its paths out and its hold at FF keep the margin. The sign-off configurations list the one register that
+       lies beyond the window for port registers (5% of the period) as clocked apart for pin timing.
+     - sign-off ``slack`` and ``clocks`` at both grades
+     - passes (run 039)
+   * - W3
+     - The registers that the ECO lifts are chosen by the build, while the configurations name the one beyond the
+       window: a rebuild that lifts another register past it fails the sign-off's clock check until the list is
+       renewed.
+     - low
+     - Stated here and in the README; the check fails visibly, it does not pass silently.
+     - sign-off ``clocks``
+     - open: a weakness of the method, not a fault of this layout

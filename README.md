@@ -36,16 +36,14 @@ testbench passes unchanged.
 Release 1.1 is commit 3a309db (run 031) and release 1.0 is commit 2228d3e (run 027), both 900 MHz only. Each stays
 buildable from its commit.
 
-Release 2.1, the power recovery, is under way and not released. Its target is the 900 MHz grade back at 107.6 mW
-(1.0 GHz at 119.6 mW) with both grades signed off on one layout. The lane of commit 917b70e is recovered and
-signed off at both grades, 9.053 mW at 900 MHz and 10.060 mW at 1.0 GHz against 9.763 and 10.848 mW (run 037). The
-cluster is not: its top, rebuilt at commit cada681 on the new lane and the gated RTL of R5, routed 60 ps worse than
-release 2.0's, and its ECO stopped with the sign-off reading -23.8 ps at 1.0 GHz on four reset paths into the east
-repeater; at 900 MHz every check of its whole sign-off passes but the comparison with release 2.0's recorded
-figures. On that layout the cluster draws 110.2 mW at 900 MHz and 123.0 mW at
-1.0 GHz with each lane stated at its grade's busiest flat lane (9.3 and 10.4 mW), against targets of 107.6 and
-119.6 mW: the lanes gave back 5.7 mW and the top's own cells took 2.6 mW more (run 038). `doc/design_review.rst`
-gives the state of each finding of the release 2.0 review.
+Release 2.1, the power recovery, is not yet released. Its target was the 900 MHz grade back at 107.6 mW (1.0 GHz
+at 119.6 mW) with both grades signed off on one layout. The lane of commit 917b70e is recovered and signed off at
+both grades, 9.053 mW at 900 MHz and 10.060 mW at 1.0 GHz against 9.763 and 10.848 mW (run 037). The cluster on it
+is closed by a reworked ECO stage (run 039, commit 248b5f2): in the working tree `ieu_1ghz` and `ieu` gave SIGNOFF
+PASS with `--record` (1.0 GHz setup +6.6 ps, hold +9.0 ps). Its power is 109.9 mW at 900 MHz and 122.7 mW at
+1.0 GHz with each lane stated at its grade's busiest flat lane (9.3 and 10.4 mW): the target is missed after three
+attempts and stands in `signoff/pending` with what limits it. The release run of one commit is still to come.
+`doc/design_review.rst` gives the state of each finding of the release 2.0 review.
 
 ## Targets and results
 
@@ -112,20 +110,29 @@ the lanes' clock offset traced with an aim and a check in the cluster clock figu
 levels with the lane's `scan_out` budget derived again, the ECO's stopping rule, the power breakdown of release 2.0
 (run 036) and the lane's power recovery, signed off at both grades (run 037).
 
-Open: the cluster on the new lane and RTL is not closed (run 038), so the four sign-offs on one layout, the own
-checks at both grades, the power figures of release 2.1 and its release run are still to come. Findings R1 to R6 and
-P1 to P5 have rows in `doc/design_review.rst`, with the state of each.
+Closed since then: the cluster on the new lane and RTL at both grades in the working tree (run 039), with the ECO's
+output budgets read as the sign-off reads them, useful skew on register ends that the repair leaves, and the lane
+delay stages set on the extracted wires against an aim of 15 ps.
 
-Nothing stands in `signoff/pending`.
+Open: the release run of release 2.1, with the own checks at both grades on the new layout. Findings R1 to R6, P1 to
+P5 and W1 to W3 have rows in `doc/design_review.rst`, with the state of each.
+
+`signoff/pending` holds one row of the project's own: the power target of release 2.1, missed (109.9 mW at 900 MHz
+against 107.6 mW, 122.7 mW at 1.0 GHz against 119.6 mW, run 039). The lanes gave back 5.7 mW; the top's own cells
+drew 2.4 mW more than in release 2.0, most of it in repeaters on the long wires around the congested base, and each
+lane is stated at its grade's busiest flat lane. The three attempts were the lane's sizing, tree and recovery stage
+(run 037), the top ECO's downsizing (run 038, which cost 72 ps and is off) and the clock gate of R5.
 
 Weaknesses found along the way:
 
-- The 1.0 GHz grade closes with little to spare: +14.3 ps in the top's sign-off and +2.8 ps in the flat timing at
-  SS. The layout tool reads output ports about 55 ps stricter than the sign-off, against another edge of the
-  reference register (`tools/README.rst`); the ECO and the flat timing keep that reading.
-- The ECO now stops when a round's Vt swap meets every target or a round gains under 1 ps, and says why; this rule
-  has not yet run on a top that closes. Its optional downsizing (`ECO_RECOVER=1`) left the top of run 038 at
-  -98.7 ps against -27.0 ps without it, and is off.
+- The 1.0 GHz grade closes with little to spare: +6.6 ps in the top's sign-off (run 039; +14.3 ps in release 2.0).
+  The layout tool reads output ports 40 to 55 ps stricter than the sign-off, since it takes the early clock at the
+  reference register where the sign-off takes the late one (`tools/README.rst`); the ECO now takes the output
+  budgets again in its own session so that it reads them as the sign-off does (design review W1), while the flat
+  timing keeps the stricter reading.
+- The ECO stops when a round's Vt swap meets every target, a round meets them after its repair, or a round gains
+  under 1 ps, and says why (run 039: round 2 met every target). Its optional downsizing (`ECO_RECOVER=1`) left the
+  top of run 038 at -98.7 ps against -27.0 ps without it, and is off.
 - Three reviews of the 1.0 GHz RTL changes and one of the clock gate found no fault. The earlier reviews'
   co-simulations and proofs ran outside the project; `make check-release-compare` now co-simulates the cluster's RTL
   against release 2.0's with random stimulus under the interface's rules (200,000 cycles), which is no proof.
@@ -138,11 +145,12 @@ Weaknesses found along the way:
 - Where a top register shares most of its clock path with the reference, the model's early output arc can lie above
   the late one, which kept `scan_out` hold 12.6 ps pessimistic at SS in release 1.1; in release 2.0 every group of the
   model lies within 0.6 ps of the flat timing, and why that case is gone was not traced.
-- The lanes' clock offset comes from the route stage, which adds its delay stages on global routes whose estimate
-  reads the top's registers 85 ps and the lane pins 20 ps late (run 036). The stage count now aims at the lanes
-  30 ps after the top by counting a 60 ps bias, but on the top of run 038 the bias was 39 ps and the lanes ended
-  8 ps after the top, 22 ps from the aim, which `make cluster-clock` fails. The stages must be set against the
-  extracted wires; R2 stays open.
+- The lanes' clock offset is set on global routes whose estimate runs 39 to 60 ps off, and corrected in the ECO by
+  whole delay stages of about 16 ps on the extracted wires; stages are never taken out, so lanes later than the aim
+  by more than 12 ps would fail `make cluster-clock` rather than be mended.
+- The ECO lifts the clock of register ends that its repair leaves (nine buffers on eight registers in run 039). The
+  configurations name the one register beyond the sign-off's window for port registers; a rebuild that lifts
+  another one past it fails the clock check until the list is renewed (design review W3).
 - The model writer reads the lane's `cfg_throttle` and `flush_*` inputs better than the netlist for a reason inside
   the writer that was not found; the shifts cover it (`tools/README.rst`).
 - The ECO's patched routes route the top's 3,000 port nets again in each round, because the router finds them open
