@@ -480,8 +480,11 @@ south pin to the east repeater's valid registers, 439 ps of ``BUFx12f`` chain in
 capture from the early clock at the end, 37 ps apart there. The lifted registers sit on port paths, so the
 sign-off configurations list them as clocked apart for pin timing.
 
-The targets are read in the layout tool, which reads output ports about 55 ps stricter than the sign-off (tools'
-notes). Release 2.0 aimed the rounds at 15 ps of setup and 10 ps of hold on that reading. Its routed top never
+The targets are read in the layout tool, which reads output ports 40 to 55 ps stricter than the sign-off, since it
+takes the early clock at the reference register where the sign-off takes the late one (tools' notes). Since run 039
+the stage takes each output's setup budget again in its own session, less the reference register's spread between
+early and late clock with 10 ps of it given back, so that the ports read some 5 to 10 ps stricter than the
+sign-off's; the constraints themselves are unchanged. Release 2.0 aimed the rounds at 15 ps of setup and 10 ps of hold on that reading. Its routed top never
 reached them, because each round's reroute of the 3,000 port nets moved the port paths by up to 25 ps and undid
 the round's swap (round 1 of run 036: -18.6 ps after the swap, -45.6 ps after the reroute), so every build ran all
 four rounds, about 40 minutes at 1.0 GHz.
