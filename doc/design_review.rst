@@ -439,7 +439,7 @@ the sign-off's reports.
      - The means aim at the lane's cells and clock tree and at the top's repair, after the breakdown of run 036.
        No Vt swap is counted as a saving.
      - run 036 (breakdown before any layout change), runs 037 and 038
-     - passes for the lane (run 037); the top's own cells rose 2.6 mW on the layout of run 038, so the cluster is at 110.2 mW against 107.6 mW
+     - passes for the lane (run 037); the top's own cells drew 2.4 mW more than in release 2.0 on the closed layout of run 039, so the cluster is at 109.9 mW against 107.6 mW, which stands in the pending list
    * - P2
      - The target and its baseline were measured on different bases, and lane pins' nets may be counted twice.
      - medium
@@ -453,7 +453,7 @@ the sign-off's reports.
      - low
      - The 1.0 GHz target is 119.6 mW.
      - ``ieu_1ghz`` power figure
-     - open: 123.0 mW on the unsigned layout of run 038
+     - open: 122.7 mW at the recorded sign-off of run 039, in the pending list
    * - P4
      - A gate on the copy enabled by one slot's load would lose a lone dispatch on another slot; the locked
        sustained run cannot tell the enables apart.
@@ -475,7 +475,7 @@ the sign-off's reports.
      - low
      - Timed by the sign-off of ``ieu_1ghz`` like every other gate.
      - sign-off of ``ieu_1ghz``
-     - open: awaits a closed cluster
+     - passes: the sign-off of ``ieu_1ghz`` in run 039 times the gate's check with every other (36 of 36 slack items)
    * - F2
      - The specification said that valid bits stay on the ungated clock, and the copy's ten valid bits are now
        gated.
