@@ -356,8 +356,8 @@ Release 2.0 review and power recovery
 A reading of release 2.0 as chip integration would take it found R1 to R6, numbered within this section. A review of
 the plan for the power recovery of release 2.1, which read only the requirements and that plan, found P1 to P5.
 The RTL change that R5 asks for had one review of its own, which read only the requirements, the specification and
-the change (F1 to F3). W1 to W3 were found in the work on the cluster's layout (run 039), by reading its paths and
-the sign-off's reports.
+the change (F1 to F3). W1 to W4 were found in the work on the cluster's layout (run 039), by reading its paths and
+the sign-off's and own checks' reports.
 
 .. list-table::
    :header-rows: 1
@@ -520,3 +520,15 @@ the sign-off's reports.
      - Stated here and in the README; the check fails visibly, it does not pass silently.
      - sign-off ``clocks``
      - open: a weakness of the method, not a fault of this layout
+   * - W4
+     - The project's flat timing runs in the layout tool and keeps its reading of the output budgets (W1). On the
+       layout of run 039 it reads -33.7 ps at 1.0 GHz and SS on output ports (``rf_raddr[91]``, ``scan_out[104]``,
+       ``rf_raddr_valid[11]`` at -28.3 ps), where the sign-off reads the same ports at +16.3 ps or better. The same
+       check read +2.8 ps in release 2.0; run 038 found the lane-to-port paths of this placement through chains of
+       ``BUFx3`` where release 2.0 had ``BUFx12f``.
+     - high
+     - None in this release: the check is kept as it is and fails. Meeting it needs the lane-to-port paths of the
+       south edge shorter, in placement or in the base's routing, with the lanes' clock kept where the paths into
+       the lanes need it.
+     - ``make check-flat-timing`` (own checks at both grades)
+     - open: fails at 1.0 GHz and SS on output ports; passes at 900 MHz, at FF and in shift

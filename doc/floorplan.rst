@@ -399,7 +399,7 @@ timing view.
 
 The tree of the top's registers and clock gates is built by the tree builder from the port, with the root buffer as
 one of its sinks and the trunk nets left out, since the builder would otherwise buffer them again. Skew is bounded
-to 25 ps, because sign-off holds the port registers to 30 ps of the mean arrival. A gate's registers can lie in both
+to 25 ps, because sign-off holds the port registers to 5% of the period around the mean arrival (50 ps at 1.0 GHz). A gate's registers can lie in both
 spines and up to the north edge, so the builder copies each gate near each group of its registers. Without the
 copies one repeater entry's gate sat in the base and 300 ps of tree followed it.
 
@@ -407,9 +407,11 @@ The builder does not bring the top's registers to the lanes' registers: on the r
 registers, taken as the lane pin plus the mean of the earliest and latest register in the lane's view, switched
 41 ps before the mean of the top's registers at SS. Hold repair then padded the paths from the lanes to the top's
 registers, late ones among them. The flow therefore measures the gap after the tree and again on the global routes,
-and adds a ``BUFx12f`` stage between each lane tap and its two lanes while the lanes lead by more than 15 ps and
-half a stage (16 ps at SS). The lead is kept because the lanes' outputs to the top's ports gain what the lanes'
-registers lead by, and a lane's fastest output still comes 45 ps after its registers' edge at FF.
+and adds a ``BUFx12f`` stage between each lane tap and its two lanes while the lanes lead by more than a set lead and
+half a stage (16 ps at SS). The tree stage keeps a lead of 15 ps. On the global routes, whose estimate reads the top's
+registers 39 to 60 ps later than the extracted wires, the lead is 30 ps, which leaves the lanes at or before the aim
+of 15 ps after the top's registers (:doc:`integration`), and the ECO stage adds the stages that the extracted wires
+still ask for (see `Routing`_).
 ``make report-top-clock`` gives the arrivals by module and for the lanes on the routed top.
 
 .. list-table::
