@@ -56,3 +56,8 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 039-top-closure,2026-12-21,ieu,ECO round 2 with output budgets read as the sign-off reads them (layout tool's reading),6.4,,10.0,,,,,248b5f2
 039-top-closure,2026-12-21,ieu,whole signoff at 1.0 GHz with --record,6.6,0,9.0,,0,5792.7,,248b5f2
 039-top-closure,2026-12-21,ieu,whole signoff at 900 MHz with --record,117.6,0,9.0,,0,5792.7,,248b5f2
+040-release-2.1,2026-12-21,ieu_lane,release signoff at 900 MHz (make signoff --release),71.3,0,8.0,,0,3397.5,22549,12cd4d9
+040-release-2.1,2026-12-21,ieu_lane,release signoff at 1.0 GHz (make signoff --release),8.7,0,8.0,,0,3397.5,22549,12cd4d9
+040-release-2.1,2026-12-21,ieu,release signoff at 900 MHz (make signoff --release),117.6,0,9.0,,0,5792.7,47178,12cd4d9
+040-release-2.1,2026-12-21,ieu,release signoff at 1.0 GHz (make signoff --release),6.6,0,9.0,,0,5792.7,47178,12cd4d9
+040-release-2.1,2026-12-21,ieu,own flat timing at 1.0 GHz and SS (fails),-33.7,-799.2,16.7,,,,,12cd4d9
