@@ -377,7 +377,7 @@ the sign-off's and own checks' reports.
        the flat total at 1.0 times the workload passes the top's sign-off figure. Each configuration states the
        busiest flat lane of its grade, rounded up.
      - ``make check-ir`` at both grades; ``check-ir-bad`` with a statement of 5 mW (seen failing)
-     - open: seen failing on release 2.0 (``u_lane4`` and ``u_lane5`` over 10.0 mW, run 036) and on the twin; the new layout is not yet analysed
+     - passes: seen failing on release 2.0 (``u_lane4`` and ``u_lane5`` over 10.0 mW, run 036) and on the twin; in release run 040 the busiest flat lane draws 9.297 and 10.332 mW against the 9.3 and 10.4 mW stated, and the twin stated at 5 mW fails
    * - R2
      - The lanes' registers switch 30 to 37 ps after the top's, though the top's tree aims for the lanes 15 ps
        ahead, and the cause was not traced.
@@ -409,7 +409,7 @@ the sign-off's and own checks' reports.
      - Said plainly in the record of run 035 and in the README. Release 2.1 is run from one commit with nothing
        changed in the clone, and its record is written after every twin has finished.
      - the release run of 2.1
-     - passes for release 2.0's record and README, and the twin failed as it must in run 036's rebuild of release 2.0; release 2.1's run is still to come
+     - passes: release 2.0's record and README say it, the twin failed in run 036's rebuild of release 2.0, and release run 040 of 12cd4d9 ran from one commit with nothing changed in the clone; its record was written after every twin had finished
    * - R5
      - The 90-flop copy of the repeater outputs in each dispatch copy is not clock-gated (V7), though the
        specification asks for clock gating throughout.
@@ -430,7 +430,7 @@ the sign-off's and own checks' reports.
        round now ends the stage when its swap meets every target without a reroute, and the stage stops when a
        round gains under 1 ps on the best one; it says why it stops (:doc:`floorplan`, Routing).
      - the ECO log of the release run (``eco: stop:``)
-     - passes: the ECO of run 039 stopped in round 2, which met every target after its repair; the release run's log is to come
+     - passes: the ECO of run 039 and of release run 040 stopped in round 2, which met every target after its repair
    * - P1
      - Release 2.0's power scales with the clock, so leakage at TT is near zero and Vt swaps save nothing; at the
        workload every slot loads in nearly every cycle, so a dispatch-side gate saves little; the rise is in the
@@ -447,7 +447,7 @@ the sign-off's and own checks' reports.
        analysis; the flat total at 1.0 times the workload is reported beside it. Where boundary nets are counted is
        stated in :doc:`integration`.
      - ``make check-ir`` at both grades; both top sign-offs
-     - open: the configurations state the busiest flat lane of run 038 (9.3 and 10.4 mW), and the flat totals stay under the top's figures there (110.06 and 122.30 mW against 110.21 and 122.99 mW), on a layout that misses 1.0 GHz
+     - passes in release run 040: the configurations state 9.3 and 10.4 mW, the busiest flat lanes draw 9.297 and 10.332 mW, and the flat totals (109.76 and 121.97 mW) stay under the top's figures (109.92 and 122.67 mW)
    * - P3
      - 5% under 125.7 mW (119.4 mW) is tighter than 107.6 mW scaled by the clock.
      - low
@@ -468,7 +468,7 @@ the sign-off's and own checks' reports.
      - The cause is traced first (R2), and the aim is chosen from both directions' slack: the lanes 15 ps after the
        top at SS (run 039).
      - cluster clock figures; flat timing at both grades and FF hold
-     - passes on the top of run 039 (cluster clock figures, sign-off at both grades); the flat timing awaits the release run
+     - passes for the sign-off at both grades and FF hold (release run 040, lanes 14.2 ps after the top); the flat timing at 1.0 GHz and SS fails on output ports under the layout tool's reading (W4)
    * - F1
      - The enable of the new gate is slot 0's gate-enable path plus a four-input OR, and drives 90 flops; its
        clock-gating check at 1.0 GHz must close.

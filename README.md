@@ -15,6 +15,24 @@ south edge, and the power grid up to M9 with the bump landings.
 
 ## Release
 
+Release 2.0 (commit ab25e0e, run 035) stays the released version. Release 2.1, the power recovery, had its release
+run (run 040) and is not released: its four sign-offs passed with the release bars, but one of the project's own
+checks fails and its power target is missed.
+
+Run 040 was one `make signoff SIGNOFF_FLAGS=--release` on a clean clone of commit 12cd4d9 with an empty build folder
+and the lock beside it, with nothing changed in the clone while it ran. It rebuilt both levels to GDS and gave
+SIGNOFF PASS for `ieu_lane` and `ieu_lane_1ghz` (28 checks each) and for `ieu` and `ieu_1ghz` (31 checks each), with
+the release bars, the lock and every recorded figure compared, on one layout. The floorplan check of the routed top,
+the hand-off views with their comparison, the lane views' comparison, the cluster's clock figures (lanes 14.2 ps
+after the top against an aim of 15 ps) and the reports passed, and every failing twin failed as it must. Of the own
+checks, threshold-voltage share, scan shift, four-state reset, flat timing at 900 MHz and the flat IR check at both
+grades passed (the stated lane power bounds every flat lane, and the flat totals stay under the top's figures). The
+flat timing at 1.0 GHz fails at SS on output ports, -33.7 ps on `rf_raddr[91]`: it runs in the layout tool, which
+takes the output budgets from the early clock at the reference register where the sign-off takes the late one, and
+the sign-off reads the same ports at +16.3 ps or better (`doc/design_review.rst`, W4). The power target is missed
+after three attempts: 109.9 mW at 900 MHz against 107.6 mW and 122.7 mW at 1.0 GHz against 119.6 mW, which stands in
+`signoff/pending` (`runs/040-release-2.1.rst`).
+
 Release 2.0 is commit ab25e0e. One `make signoff SIGNOFF_FLAGS=--release` on a clean clone with an empty build
 folder and the lock beside it (run 035) rebuilt both levels to GDS and gave SIGNOFF PASS for `ieu_lane` and
 `ieu_lane_1ghz` (28 checks each) and for `ieu` and `ieu_1ghz` (31 checks each), with the release bars, the lock and
@@ -36,44 +54,43 @@ testbench passes unchanged.
 Release 1.1 is commit 3a309db (run 031) and release 1.0 is commit 2228d3e (run 027), both 900 MHz only. Each stays
 buildable from its commit.
 
-Release 2.1, the power recovery, is not yet released. Its target was the 900 MHz grade back at 107.6 mW (1.0 GHz
-at 119.6 mW) with both grades signed off on one layout. The lane of commit 917b70e is recovered and signed off at
-both grades, 9.053 mW at 900 MHz and 10.060 mW at 1.0 GHz against 9.763 and 10.848 mW (run 037). The cluster on it
-is closed by a reworked ECO stage (run 039, commit 248b5f2): in the working tree `ieu_1ghz` and `ieu` gave SIGNOFF
-PASS with `--record` (1.0 GHz setup +6.6 ps, hold +9.0 ps). Its power is 109.9 mW at 900 MHz and 122.7 mW at
-1.0 GHz with each lane stated at its grade's busiest flat lane (9.3 and 10.4 mW): the target is missed after three
-attempts and stands in `signoff/pending` with what limits it. The release run of one commit is still to come.
-`doc/design_review.rst` gives the state of each finding of the release 2.0 review.
+Release 2.1 recovers power on the same function, grades and outlines. The lane of commit 917b70e weighs the
+workload's power in placement and repair, builds its tree without the data paths and runs a recovery stage: 9.053 mW
+at 900 MHz and 10.060 mW at 1.0 GHz against 9.763 and 10.848 mW (run 037). The dispatch copies' copy of the
+repeater outputs is clock-gated (R5, commit b017344). The cluster on them is closed by a reworked ECO stage (run
+039, commit 248b5f2): it reads the output budgets as the sign-off does, lifts the clock of register ends that its
+repair leaves, and sets the lanes' delay stages on the extracted wires. `doc/design_review.rst` gives the state of
+each finding of the release 2.0 review and of this work.
 
 ## Targets and results
 
-The figures are those of the release run 035 of commit ab25e0e, equal to those of run 034 on the same layout, at
-the specification's corners: setup at SS (0.63 V, 100 C) with 5% OCV and 30 ps of uncertainty, hold at FF with
-10 ps, power and IR at TT. Records of every
-run are in `runs/`, the table in `runs/runs.csv` and the recorded sign-off figures in `runs/signoff.csv`.
+The figures are those of release 2.1's release run 040 of commit 12cd4d9, equal to those of run 039 on the same
+layout, at the specification's corners: setup at SS (0.63 V, 100 C) with 5% OCV and 30 ps of uncertainty, hold at
+FF with 10 ps, power and IR at TT. Release 2.0's are in `runs/035-release-2.0.rst`. Records of every run are in
+`runs/`, the table in `runs/runs.csv` and the recorded sign-off figures in `runs/signoff.csv`.
 
 | target | specification | 900 MHz grade | 1.0 GHz grade |
 |---|---|---|---|
 | period of `core_clk` | 1.111 ns, 1.000 ns | 1.111 ns | 1.000 ns |
-| setup, sign-off of each level, both modes, extracted | 0 ps or more | lane +78.8 ps; top +125.3 ps | lane +21.8 ps; top +14.3 ps |
-| hold at FF | 0 ps or more | lane +8.0 ps; top +8.5 ps | the same |
-| flat timing of the assembled cluster | 0 ps or more | SS setup +113.8 ps, hold +21.0 ps; FF hold +8.0 ps | SS setup +2.8 ps, hold +21.0 ps; FF hold +8.0 ps |
+| setup, sign-off of each level, both modes, extracted | 0 ps or more | lane +71.3 ps; top +117.6 ps | lane +8.7 ps; top +6.6 ps |
+| hold at FF | 0 ps or more | lane +8.0 ps; top +9.0 ps | the same |
+| flat timing of the assembled cluster (own check, layout tool's reading of output budgets) | 0 ps or more | SS setup +77.3 ps, hold +16.7 ps; FF hold +8.0 ps | **fails**: SS setup -33.7 ps on output ports (sign-off reads them at +16.3 ps or better), hold +16.7 ps; FF hold +8.0 ps |
 | port budgets | the specification's, in ps | met | met, the same figures |
-| scan shift, both grades | 100 MHz | top +5,466.5 ps at SS; all 140 chains shift in simulation | the same |
+| scan shift, both grades | 100 MHz | top +5,457.9 ps at SS; all 140 chains shift in simulation | the same |
 | scan chains | at most 300 flops | lane 16 of 230 or 231, top 12 of 264 or 265 | the same |
-| SLVT share of cells | at most 28% | 16.86% of 228,578 cells | the same |
-| lane outline | about 2:1 at 54% | 58.75 x 115.56 um die (6,789 um2, goal at most 6,850), 54.8% | the same |
+| SLVT share of cells | at most 28% | 12.82% of 227,570 cells | the same |
+| lane outline | about 2:1 at 54% | 58.75 x 115.56 um die (6,789 um2, goal at most 6,850), 53.5% | the same |
 | cluster outline | near square, channels at most 10 um | 315.14 x 272.43 um (1.16:1, 85,855 um2, goal at most 86,700), channels 9.82 and 4.32 um | the same |
-| top cell density | | 22.4% of the top's own rows (`check-top-routed`) | the same |
+| top cell density | | 23.1% of the top's own rows (`check-top-routed`) | the same |
 | routing layers | M1 to M7 signal, M8 and M9 power | lane M2 to M6, top M2 to M7 | the same |
-| power, workload at TT | | 113.2 mW (lane 9.76 mW on its own run, 10.0 mW stated per lane) | 125.7 mW (lane 10.85 mW, 11.1 mW stated) |
-| static IR, lane's share at workload power | 0.6% (900 MHz), 0.7% (1.0 GHz) | 0.48% (VSS) | 0.54% (VSS) |
-| static IR, top's share at workload power | 1.8% (900 MHz), 1.7% (1.0 GHz) | 1.23% (VDD) | 1.36% (VDD) |
-| static IR, assembled cluster, flat, 1.25 times the workload | 3% per rail | VDD 13.07 mV (1.87%) at `u_lane5/rebuffer1105`, VSS 10.58 mV (1.51%) at `u_lane0/clkbuf_leaf_18__03735_`; top share 1.54% of 2.25%, lane 0.64% of 0.75% | VDD 14.53 mV (2.08%) at `u_lane5/rebuffer1105`, VSS 11.76 mV (1.68%); top share 1.71% of 2.12%, lane 0.71% of 0.88% |
+| power, workload at TT (release 2.1 target 107.6 and 119.6 mW) | | **109.9 mW**, missed (lane 9.05 mW on its own run, 9.3 mW stated per lane; flat total 109.76 mW) | **122.7 mW**, missed (lane 10.06 mW, 10.4 mW stated; flat total 121.97 mW) |
+| static IR, lane's share at workload power | 0.6% (900 MHz), 0.7% (1.0 GHz) | 0.47% | 0.52% |
+| static IR, top's share at workload power | 1.8% (900 MHz), 1.7% (1.0 GHz) | 1.13% | 1.26% |
+| static IR, assembled cluster, flat, 1.25 times the workload | 3% per rail | VDD 13.01 mV (1.86%) at `u_lane5/rebuffer735`, VSS 10.39 mV (1.48%) at `u_lane0/rebuffer2103`; top share 1.41% of 2.25%, lane 0.62% of 0.75% | VDD 14.46 mV (2.07%), VSS 11.55 mV (1.65%); top share 1.57% of 2.12%, lane 0.69% of 0.88% |
 | issues per cycle, sustained workload | 8 | 8.000 | 8.000 |
 | dispatch to issue, ready operands, no contention | at most 5 cycles | 3 | 3 |
-| clock at the top's registers, SS (sign-off) | | mean 452.6 ps, skew 21.4 ps; port registers within 11.1 ps of the mean | the same |
-| cells | about 210,000 placed | 228,578 (23,104 a lane, 43,746 top) | the same |
+| clock at the top's registers, SS (sign-off) | | mean 389.0 ps, skew 74.4 ps with the lifted registers; port registers within 41.3 ps of the mean, and `u_repeater_east.valid_q[6]` at 57.5 ps, listed as clocked apart | the same |
+| cells | about 210,000 placed | 227,570 (22,549 a lane, 47,178 top) | the same |
 | mutants | 85% of all, 70% of control | lane draw 28 of 30, 20 of 20; cluster draw 29 of 30, 18 of 20 | the same RTL |
 | line and branch coverage | 90% | 100% and 100% | the same |
 
@@ -81,9 +98,10 @@ run are in `runs/`, the table in `runs/runs.csv` and the recorded sign-off figur
 
 `make reports` times each level in the layout tool with the project's extraction, worst setup and hold at SS, TT
 and FF, in `func` at each grade (setup, hold, in ps). Release 2.0's figures are those of run 035; the lane's of
-commit 917b70e were made by the same script on the lane of run 037. The lane's 1.0 GHz figure at SS is negative in both,
-while its sign-off passes (+21.8 ps in release 2.0, +8.7 ps now): the report's timer reads output ports stricter than
-the sign-off (`tools/README.rst`). In release 2.0 the worst lane path ran to `scan_out[4]`, whose budget is now
+commit 917b70e were made by the same script on the lane of run 037, and the rows of run 040 by its release run. The
+lanes' 1.0 GHz figure at SS is negative in both, and so is the cluster's in run 040, while their sign-offs pass
+(lane +21.8 ps in release 2.0 and +8.7 ps now, cluster +6.6 ps): the report's timer reads output ports stricter than
+the sign-off (`tools/README.rst`); the cluster's worst runs from `u_lane5/rf_raddr[11]` to `rf_raddr[91]`. In release 2.0 the worst lane path ran to `scan_out[4]`, whose budget is now
 780 ps (design review R3); in the lane of commit 917b70e it runs to `rf_raddr[4]`.
 
 | level, grade | SS | TT | FF |
@@ -94,14 +112,19 @@ the sign-off (`tools/README.rst`). In release 2.0 the worst lane path ran to `sc
 | `ieu_lane`, 1.0 GHz, release 2.0 | -3.3, +13.9 | +33.2, +12.8 | +51.9, +8.0 |
 | `ieu_lane`, 900 MHz, 917b70e | +58.0, +14.6 | +88.7, +13.6 | +106.4, +8.0 |
 | `ieu_lane`, 1.0 GHz, 917b70e | -14.8, +14.6 | +36.6, +13.6 | +56.4, +8.0 |
+| `ieu`, 900 MHz, run 040 | +76.3, +16.7 | +170.0, +17.2 | +220.0, +8.7 |
+| `ieu`, 1.0 GHz, run 040 | -34.7, +16.7 | +59.0, +17.2 | +109.0, +8.7 |
+| `ieu_lane`, 900 MHz, run 040 | +58.0, +14.6 | +88.7, +13.6 | +106.4, +8.0 |
+| `ieu_lane`, 1.0 GHz, run 040 | -14.8, +14.6 | +36.6, +13.6 | +56.4, +8.0 |
 
 ## Status
 
-Closed: the specification and interface, the reference model, the RTL of both levels (frozen at ad2c3dc, changed
-for the 1.0 GHz grade at e7f7e17 and for the clock gate of R5 at b017344 without changing any port's behaviour), the self-checking testbench with twelve runs,
-constraints of both levels in both modes and both grades, both levels from synthesis to GDS with the top's ECO
-stage, a whole sign-off of each level at each grade, the project's own checks at both grades, the hand-off views
-with timing models that bound the layout, the cluster-wide clock figures, the reports at SS, TT and FF, and CI.
+Closed: the specification and interface, the reference model, the RTL of both levels (frozen at ad2c3dc, changed for
+the 1.0 GHz grade at e7f7e17 and for the clock gate of R5 at b017344 without changing any port's behaviour), the
+self-checking testbench with twelve runs, constraints of both levels in both modes and both grades, both levels from
+synthesis to GDS with the top's ECO stage, a whole sign-off of each level at each grade, the project's own checks at
+both grades (release 2.0), the hand-off views with timing models that bound the layout, the cluster-wide clock
+figures, the reports at SS, TT and FF, and CI.
 
 Closed since release 2.0: the clock gate on the dispatch copies' copy of the repeater outputs with its lone-dispatch
 check and a co-simulation against release 2.0's RTL (`make check-lone-dispatch`, `make check-release-compare`), the
@@ -110,18 +133,20 @@ the lanes' clock offset traced with an aim and a check in the cluster clock figu
 levels with the lane's `scan_out` budget derived again, the ECO's stopping rule, the power breakdown of release 2.0
 (run 036) and the lane's power recovery, signed off at both grades (run 037).
 
-Closed since then: the cluster on the new lane and RTL at both grades in the working tree (run 039), with the ECO's
-output budgets read as the sign-off reads them, useful skew on register ends that the repair leaves, and the lane
-delay stages set on the extracted wires against an aim of 15 ps.
+Closed since then: the cluster on the new lane and RTL at both grades (run 039), with the ECO's output budgets read
+as the sign-off reads them, useful skew on register ends that the repair leaves, and the lane delay stages set on
+the extracted wires against an aim of 15 ps; the four sign-offs recorded on one layout and the release run 040 of
+commit 12cd4d9, whose four sign-offs pass with the release bars.
 
-Open: the release run of release 2.1, with the own checks at both grades on the new layout. Findings R1 to R6, P1 to
-P5 and W1 to W3 have rows in `doc/design_review.rst`, with the state of each.
+Open: the project's flat timing check fails at 1.0 GHz and SS on output ports in the release run (-33.7 ps, design
+review W4), so release 2.1 is not released; release 2.0 stays the released version. The power target of release
+2.1 is missed. Findings R1 to R6, P1 to P5 and W1 to W4 have rows in `doc/design_review.rst`, with the state of each.
 
 `signoff/pending` holds one row of the project's own: the power target of release 2.1, missed (109.9 mW at 900 MHz
-against 107.6 mW, 122.7 mW at 1.0 GHz against 119.6 mW, run 039). The lanes gave back 5.7 mW; the top's own cells
-drew 2.4 mW more than in release 2.0, most of it in repeaters on the long wires around the congested base, and each
-lane is stated at its grade's busiest flat lane. The three attempts were the lane's sizing, tree and recovery stage
-(run 037), the top ECO's downsizing (run 038, which cost 72 ps and is off) and the clock gate of R5.
+against 107.6 mW, 122.7 mW at 1.0 GHz against 119.6 mW, runs 039 and 040). The lanes gave back 5.7 mW; the top's
+own cells drew 2.4 mW more than in release 2.0, most of it in repeaters on the long wires around the congested base,
+and each lane is stated at its grade's busiest flat lane. The three attempts were the lane's sizing, tree and recovery
+stage (run 037), the top ECO's downsizing (run 038, which cost 72 ps and is off) and the clock gate of R5.
 
 Weaknesses found along the way:
 
