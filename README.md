@@ -154,7 +154,9 @@ Weaknesses found along the way:
   The layout tool reads output ports 40 to 55 ps stricter than the sign-off, since it takes the early clock at the
   reference register where the sign-off takes the late one (`tools/README.rst`); the ECO now takes the output
   budgets again in its own session so that it reads them as the sign-off does (design review W1), while the flat
-  timing keeps the stricter reading.
+  timing keeps the stricter reading. That let the ECO close the paths into the lanes, and it no longer closes the
+  output ports on the stricter reading: the flat timing fails at 1.0 GHz (W4). The useful skew of the ECO raised the
+  top's clock skew at SS from 21.4 to 74.4 ps.
 - The ECO stops when a round's Vt swap meets every target, a round meets them after its repair, or a round gains
   under 1 ps, and says why (run 039: round 2 met every target). Its optional downsizing (`ECO_RECOVER=1`) left the
   top of run 038 at -98.7 ps against -27.0 ps without it, and is off.
