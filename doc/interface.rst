@@ -198,7 +198,8 @@ Dispatch and credits
 Rename keeps one credit counter per lane. The counter is ``IQ_DEPTH`` in the first cycle after reset ends, drops by
 one for each op sent to that lane and rises by one for each cycle in which ``disp_credit[l]`` is high. A credit
 seen in cycle t can be spent from t+1. Rename sends
-an op to a lane only while it holds a credit. Configuration and flush packets use no credit.
+an op to a lane only while it holds a credit. Configuration and flush packets use no credit. The ops of one cycle can
+take their ROB indices in any order of slots.
 
 An op on slot ``l`` in cycle C0 is written into the top's slot register at the end of C0, into the lane's input
 register at the end of C0+1 and into a queue entry at the end of C0+2. It can be selected from C0+3. An op with ready
@@ -242,8 +243,8 @@ Each source of a queued op has a ready bit, a count ``since`` (0, 1, or 2 meanin
 (own lane, partner A, partner B, or other). A source that was ready when the op reached the lane input register
 (ready at dispatch, or caught by the top) has ``since`` = 2. A hit in the lane comparators in cycle X sets the source
 ready with ``since`` = 0 in X for the own lane and the partners, and ``since`` = 1 in X for other lanes and loads.
-``since`` then rises by one each cycle up to 2. For an op selected in S, each used source takes its value in S+3
-from:
+A hit on a source that is already ready changes nothing. ``since`` then rises by one each cycle up to 2. For an op
+selected in S, each used source takes its value in S+3 from:
 
 .. list-table::
    :header-rows: 1
@@ -316,9 +317,11 @@ Flush
 -----
 
 A flush packet on slot 0 in cycle F (``disp_valid[0]``, opcode ``FF``, index ``f`` on ``disp_rob[8:0]``) kills every
-op younger than ``f`` (see `Age of ROB indices`_). Rename sends nothing on slots 1 to 7 in a flush cycle, so the slot
-registers hold no op in F+1. In F+1 every stage of the cluster removes its killed ops: the lane input registers, the
-queue entries (which are not eligible in F+1), every pipeline register, the repeaters and the completion registers.
+op younger than ``f`` (see `Age of ROB indices`_). Its other fields are ignored. ``f`` is the index of a live op or
+the index just before the oldest live op, and any index while no op is live. Rename sends nothing on slots 1 to 7 in
+a flush cycle, so the slot registers hold no op in F+1. In F+1 every stage of the cluster removes its killed ops: the
+lane input registers, the queue entries (which are not eligible in F+1), every pipeline register, the repeaters and
+the completion registers.
 
 .. list-table::
    :header-rows: 1
@@ -330,24 +333,26 @@ queue entries (which are not eligible in F+1), every pipeline register, the repe
    * - ``rf_raddr_valid``, ``res_valid``, ``cmp_valid``, ``redir_valid``
      - F+2
 
-In F and F+1 those other outputs can still show killed ops, and rename and the ROB ignore them. No killed op wakes an
-op dispatched in F+1 or later. Every killed op that had not yet freed a queue entry frees it in F+1 and returns its
-credit. From F+1 rename may dispatch again and reuse the tags and ROB indices of killed ops.
+In F and F+1 those other outputs can still show killed ops, each with its own fields, and rename and the ROB ignore
+them. No killed op wakes an op dispatched in F+1 or later. Every killed op that had not yet freed a queue entry frees
+it in F+1 and returns its credit. From F+1 rename may dispatch again and reuse the tags and ROB indices of killed ops.
 
 Load announcements in F and F+1 of loads younger than ``f`` are dropped. From F+2 on the load-store unit announces
-no load that the flush killed. Loads issued after the flush, which may reuse killed ROB indices, are announced as
-usual. Data on ``ld_`` for a dropped announcement is ignored.
+no load that the flush killed. Loads issued after the flush, which may reuse killed ROB indices, are announced from
+F+2 on. Data on ``ld_`` for a dropped announcement is ignored.
 
 Configuration
 -------------
 
 A configuration packet on slot 0 in cycle E (``disp_valid[0]``, opcode ``FE``) carries the lane enable mask in
-``disp_imm[7:0]`` and the throttle value T in ``disp_imm[10:8]``. The lanes use the new values from E+2. After reset
-every lane is enabled and T is 0. Ops may be sent on slots 1 to 7 in the cycle of a configuration packet.
+``disp_imm[7:0]`` and the throttle value T in ``disp_imm[10:8]``. Its other fields are ignored. The lanes use the new
+values from E+2. After reset every lane is enabled and T is 0. Ops may be sent on slots 1 to 7 in the cycle of a
+configuration packet.
 
 A cleared enable stops the lane's credit return, and its owed count keeps growing. Ops already sent to the lane are
-still executed. The lane's clock stops once the lane is empty, no op for it is in the top's slot register or its
-input register, and reset is not asserted. Clock gating is never visible at the ports.
+still executed. Rename may still send ops to a disabled lane with the credits that it holds, and they are executed.
+The clock of a disabled lane stops once the lane is empty, no op for it is in the top's slot register or its input
+register, and reset is not asserted. Clock gating is never visible at the ports.
 
 Reset
 -----
@@ -410,7 +415,8 @@ Lane partition
 
 ``ieu_lane`` is one lane, placed eight times. Lane ``l`` has partner A ``l xor 1`` (across the spine) and partner B
 ``l xor 2`` (above or below it). Its ``wake_`` inputs carry the five other lanes in ascending order, then load ports
-0 and 1, all from the repeater outputs.
+0 and 1, all from the repeater outputs. In its flush cycle (F+1) the lane's outputs can still show killed ops, and
+from F+2 they show none.
 
 .. list-table::
    :header-rows: 1
@@ -475,6 +481,11 @@ Lane partition
      - out
      - 14
      - S+5, registered by the top for S+6
+   * - ``core_rst_n``
+     - in
+     - 1
+     - the cluster's ``core_rst_n`` registered once; inputs are ignored while it is low, and valid outputs are low from
+       its second low cycle through its last
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1, 16, 16
