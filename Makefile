@@ -272,6 +272,18 @@ check-lane-clock-bad:
 	  [ $$status -ne 0 ] && grep -q "clock ran while the lane is disabled and empty" build/checks/lane_clock.$$mutant.log || exit 1; \
 	done
 
+# Every flush-index copy is clocked in flush cycles only: a probe counts each copy's gated clock edges in the locked
+# bench's runs, with and without flushes. The failing twin holds the redirect pick's flush gate open.
+.PHONY: check-flush-clock check-flush-clock-bad
+check-flush-clock:
+	python3 tests/flush_clock.py --work build/checks/flush_clock/rtl
+
+check-flush-clock-bad:
+	@mkdir -p build/checks
+	@python3 tests/flush_clock.py --work build/checks/flush_clock/flush_gate_open --mutant flush_gate_open \
+	  > build/checks/flush_clock.flush_gate_open.log 2>&1; status=$$?; cat build/checks/flush_clock.flush_gate_open.log; \
+	  [ $$status -ne 0 ] && grep -q "clocked outside a flush cycle" build/checks/flush_clock.flush_gate_open.log
+
 # The ROB-age functions of the package against the specification's definitions by subtraction, over every pair of
 # indices. The failing twin drops the borrow of the flush compare, as a surviving mutant of the sign-off did.
 .PHONY: check-rob-compare check-rob-compare-bad

@@ -29,9 +29,8 @@ set_output_delay {*}$outside -max 610 $north_outputs
 set_output_delay {*}$outside -min 0 $north_outputs
 
 # north edge: scan
-# scan_en is held low in this mode because it only changes between shift and capture, never at speed. Both the
-# cluster and the lane budget it at 500 ps, which would leave nothing for the enable tree between them; its paths
-# and the chains' hold are timed in the shift mode instead.
+# scan_en is held low in this mode because it only changes between shift and capture, never at speed. Its paths to
+# the scan flops and to the clock gates' test enables are timed in the shift mode, where it is left free.
 set_case_analysis 0 [get_ports scan_en]
 set_input_delay {*}$outside -max 500 [get_ports {scan_en scan_in}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in}]

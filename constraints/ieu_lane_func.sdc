@@ -60,8 +60,9 @@ set_output_delay {*}$outside -max 600 [get_ports cmp_*]
 set_output_delay {*}$outside -min 0 [get_ports cmp_*]
 
 # scan ports, used in shift only
-# scan_en is held low in this mode, as the cluster's functional constraints hold it, because it only changes between
-# shift and capture, never at speed; its paths and the chains' hold are timed in the shift mode instead.
+# scan_en is held low in this mode, as at the cluster, because it only changes between shift and capture, never at
+# speed. Its paths to the scan flops and to the clock gates' test enables are timed in the shift mode, where it is
+# left free.
 set_case_analysis 0 [get_ports scan_en]
 set_input_delay {*}$outside -max 500 [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]

@@ -7,10 +7,6 @@ set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 
-# shift mode
-# scan_en is held high so that every flop takes its scan input and every clock gate stays open.
-set_case_analysis 1 [get_ports scan_en]
-
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -18,7 +14,8 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival scan_clk]
 
-# every port at 40% of the shift period
+# Every port at 40% of the shift period. scan_en is left free, so that its tree to the scan flops' SE pins and to
+# the clock gates' test enables is timed here beside the chains.
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 4000 $inputs
 set_input_delay {*}$outside -min 0 $inputs

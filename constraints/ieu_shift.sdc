@@ -3,9 +3,6 @@ create_clock -name scan_clk -period 10000 [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks scan_clk]
 set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 
-# shift mode: every scan flop takes its scan input and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
-
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay 0.95
@@ -19,7 +16,8 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival scan_clk]
 
-# every port at 40% of the period
+# Every port at 40% of the period. scan_en is left free, so that its tree to the scan flops' SE pins and to the
+# clock gates' test enables is timed here beside the chains.
 set inputs [get_ports {disp_valid disp_opcode disp_imm disp_src1_tag disp_src1_ready disp_src2_tag disp_src2_ready \
   disp_dst_valid disp_dst_tag disp_rob rf_rdata ld_wake_valid ld_wake_tag ld_wake_rob ld_valid ld_tag ld_data \
   core_rst_n scan_en scan_in}]

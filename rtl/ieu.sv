@@ -147,8 +147,8 @@ module ieu
 
   // Every unit that takes the flush in F+1 registers its own copy from this decode, so that each copy can be placed
   // at its users. Each copy also registers the reset of the flush cycle and masks itself with it in F+1, which
-  // keeps the reset port, at the south edge, off the decode. The copies' flush indices load every cycle and are
-  // read only with their valid bits, which keeps the decode off the index paths.
+  // keeps the reset port, at the south edge, off the decode. The copies' flush indices load through a clock gate
+  // enabled by the decode, so that they are clocked in flush cycles only.
   assign port_flush_valid = disp_valid[0] & (disp_opcode[OPCODE_BITS-1:0] == OPCODE_FLUSH);
   assign port_flush_rob = disp_rob[ROB_BITS-1:0];
 
@@ -347,6 +347,7 @@ module ieu
     .clk(core_clk),
     .port_rst_n(core_rst_n),
     .rst_n(base_rst_n),
+    .scan_en(scan_en),
     .event_valid(lane_cmp_valid),
     .event_rob(lane_cmp_rob),
     .event_taken(lane_cmp_taken),
@@ -384,13 +385,21 @@ module ieu
     logic                valid_q;
     logic                rst_q;
     logic [ROB_BITS-1:0] rob_q;
+    logic                gated_clk;
 
     always_ff @(posedge core_clk) begin
       valid_q <= port_flush_valid;
       rst_q <= core_rst_n;
     end
 
-    always_ff @(posedge core_clk) begin
+    ieu_clock_gate u_gate (
+      .clk(core_clk),
+      .enable(port_flush_valid),
+      .test_enable(scan_en),
+      .gated_clk(gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
       rob_q <= port_flush_rob;
     end
 

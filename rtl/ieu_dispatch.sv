@@ -88,6 +88,7 @@ module ieu_dispatch
   logic                              wake_flush_raw_q;
   logic                              wake_flush_rst_q;
   logic                              wake_flush_valid;
+  logic                              wake_flush_clk;
   logic [ROB_BITS-1:0]               wake_flush_rob_q;
   logic [TAGS-1:0]                   wake_live;
   logic [TAGS-1:0]                   port_wake_live_q;
@@ -95,10 +96,13 @@ module ieu_dispatch
   logic                              cmp_flush_raw_q;
   logic                              cmp_flush_rst_q;
   logic                              cmp_flush_valid;
+  logic                              cmp_flush_clk;
   logic [ROB_BITS-1:0]               cmp_flush_rob_q;
   logic [SLOTS-1:0]                  cmp_valid_q;
   logic                              cmp_kill_valid_q;
+  logic                              cmp_kill_clk;
   logic [ROB_BITS-1:0]               cmp_kill_rob_q;
+  logic                              config_clk;
 
   function automatic logic tag_seen(
     input logic [TAGS-1:0]               valid,
@@ -135,10 +139,26 @@ module ieu_dispatch
   assign wake_flush_valid = wake_flush_raw_q & wake_flush_rst_q;
   assign cmp_flush_valid = cmp_flush_raw_q & cmp_flush_rst_q;
 
-  // The flush indices load every cycle, so that the packet decode stays off their path; they are read only with
-  // their valid bits.
-  always_ff @(posedge clk) begin
+  // flush indices, clocked in flush cycles only
+  ieu_clock_gate u_wake_flush_gate (
+    .clk(clk),
+    .enable(port_flush_valid),
+    .test_enable(scan_en),
+    .gated_clk(wake_flush_clk)
+  );
+
+  always_ff @(posedge wake_flush_clk) begin
     wake_flush_rob_q <= port_flush_rob;
+  end
+
+  ieu_clock_gate u_cmp_flush_gate (
+    .clk(clk),
+    .enable(port_flush_valid),
+    .test_enable(scan_en),
+    .gated_clk(cmp_flush_clk)
+  );
+
+  always_ff @(posedge cmp_flush_clk) begin
     cmp_flush_rob_q <= port_flush_rob;
   end
 
@@ -253,6 +273,16 @@ module ieu_dispatch
 
   always_ff @(posedge clk) begin
     cmp_kill_valid_q <= cmp_flush_valid;
+  end
+
+  ieu_clock_gate u_cmp_kill_gate (
+    .clk(clk),
+    .enable(cmp_flush_valid),
+    .test_enable(scan_en),
+    .gated_clk(cmp_kill_clk)
+  );
+
+  always_ff @(posedge cmp_kill_clk) begin
     cmp_kill_rob_q <= cmp_flush_rob_q;
   end
 
@@ -298,6 +328,7 @@ module ieu_dispatch
     logic config_packet;
     logic config_packet_q;
     logic config_rst_q;
+    logic packet_clk;
 
     assign config_packet = disp_valid[0] & (disp_opcode[0] == OPCODE_CONFIG);
 
@@ -309,10 +340,15 @@ module ieu_dispatch
 
     assign packet_config_load = config_packet_q & config_rst_q;
 
-    always_ff @(posedge clk) begin
-      if (config_packet) begin
-        packet_config_value <= disp_imm[0][10:0];
-      end
+    ieu_clock_gate u_packet_gate (
+      .clk(clk),
+      .enable(config_packet),
+      .test_enable(scan_en),
+      .gated_clk(packet_clk)
+    );
+
+    always_ff @(posedge packet_clk) begin
+      packet_config_value <= disp_imm[0][10:0];
     end
   end else begin : g_no_packet
     assign packet_config_load = 1'b0;
@@ -320,11 +356,18 @@ module ieu_dispatch
   end
 
   // lane enables and throttle of this spine, seen from E+2
-  always_ff @(posedge clk) begin
+  ieu_clock_gate u_config_gate (
+    .clk(clk),
+    .enable(config_load | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
     if (!rst_n) begin
       config_enable <= '1;
       config_throttle <= '0;
-    end else if (config_load) begin
+    end else begin
       config_enable <= config_enable_value;
       config_throttle <= config_throttle_value;
     end

@@ -4,6 +4,7 @@ module ieu_redirect_pick
   input  logic                            clk,
   input  logic                            port_rst_n,
   input  logic                            rst_n,
+  input  logic                            scan_en,
 
   // lane events, S+5
   input  logic [LANES-1:0]                event_valid,
@@ -26,6 +27,7 @@ module ieu_redirect_pick
   logic                        flush_raw_q;
   logic                        flush_rst_q;
   logic                        flush_valid;
+  logic                        flush_clk;
   logic [ROB_BITS-1:0]         flush_rob_q;
   logic [LANES-1:0]            candidate;
   logic [PAIRS-1:0]            upper_older;
@@ -52,7 +54,14 @@ module ieu_redirect_pick
 
   assign flush_valid = flush_raw_q & flush_rst_q;
 
-  always_ff @(posedge clk) begin
+  ieu_clock_gate u_flush_gate (
+    .clk(clk),
+    .enable(port_flush_valid),
+    .test_enable(scan_en),
+    .gated_clk(flush_clk)
+  );
+
+  always_ff @(posedge flush_clk) begin
     flush_rob_q <= port_flush_rob;
   end
 
@@ -93,6 +102,7 @@ module ieu_redirect_pick
   assign record_kept = record_valid_q & ~record_flushed;
   assign send = |(oldest & (older_than_record | {LANES{~record_kept}}));
 
+  logic                event_clk;
   logic [ROB_BITS-1:0] redirect_rob_q;
   logic                redirect_taken_q;
 
@@ -115,13 +125,22 @@ module ieu_redirect_pick
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The record and the redirect are clocked only in a cycle with a mispredict event. That enable comes ahead of the
+  // age compares that make send, and the record keeps send as its load condition.
+  ieu_clock_gate u_event_gate (
+    .clk(clk),
+    .enable(|(event_valid & event_mispredict)),
+    .test_enable(scan_en),
+    .gated_clk(event_clk)
+  );
+
+  always_ff @(posedge event_clk) begin
     if (send) begin
       record_rob_q <= pick_rob;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge event_clk) begin
     redirect_rob_q <= pick_rob;
     redirect_taken_q <= pick_taken;
   end

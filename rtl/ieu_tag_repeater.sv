@@ -47,13 +47,21 @@ module ieu_tag_repeater
   for (genvar g = 0; g < GROUPS; g++) begin : g_flush
     logic raw_q;
     logic rst_q;
+    logic gated_clk;
 
     always_ff @(posedge clk) begin
       raw_q <= port_flush_valid;
       rst_q <= rst_n;
     end
 
-    always_ff @(posedge clk) begin
+    ieu_clock_gate u_gate (
+      .clk(clk),
+      .enable(port_flush_valid),
+      .test_enable(scan_en),
+      .gated_clk(gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
       flush_rob_q[g] <= port_flush_rob;
     end
 

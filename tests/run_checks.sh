@@ -42,6 +42,7 @@ step tools make check-tools
 step model python3 model/check_model.py
 step vectors vectors_current
 step lane-clock make check-lane-clock check-lane-clock-bad
+step flush-clock make check-flush-clock check-flush-clock-bad
 step rob-compare make check-rob-compare check-rob-compare-bad
 step lone-dispatch make check-lone-dispatch check-lone-dispatch-bad
 step release-compare make check-release-compare check-release-compare-bad
