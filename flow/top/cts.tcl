@@ -28,7 +28,9 @@ foreach mode {func shift} {
 set_mode func
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_dont_use {DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
+# The DC clock gates need 60 to 75 ps of enable setup at SS, against 34 to 40 ps for the plain ones, and the flush
+# copies' gates take their enable from the dispatch pins across the die.
+set_dont_use {DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7* ICG*DC_ASAP7*}
 set_wire_rc -signal -layers {M4 M5}
 set_wire_rc -clock -layer M5
 

@@ -37,7 +37,7 @@ foreach mode {func shift} {
 }
 set_mode func
 source $platform/setRC.tcl
-set_dont_use {DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
+set_dont_use {DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7* ICG*DC_ASAP7*}
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_touch [get_cells {clock_root_buffer clock_foot_* clock_middle_* clock_tap_*}]
 set fillers [concat {*}[lmap vt {L SL} {

@@ -12,7 +12,7 @@ read_db $build/3_grid.odb
 read_sdc [flow_sdc ieu func]
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_dont_use {DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
+set_dont_use {DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7* ICG*DC_ASAP7*}
 
 # the top's nets are long and run mostly on M4 to M7, so estimates take M4 across and M5 up and down
 set_wire_rc -signal -layers {M4 M5}

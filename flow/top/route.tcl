@@ -29,7 +29,7 @@ foreach mode {func shift} {
 set_mode func
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
-set_dont_use {DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
+set_dont_use {DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7* ICG*DC_ASAP7*}
 
 # signals on M2 to M7 and the clock on M4 to M7; M1 holds the cells' pins and rails, M8 and M9 only power
 set_routing_layers -signal M2-M7 -clock M4-M7
