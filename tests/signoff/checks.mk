@@ -14,7 +14,7 @@ CHECK_TOP_STAGE := $(shell if [ -f $(TOP)/final.def ] && [ -f $(TOP)/final.v ] &
     then echo final; else echo 4_place; fi)
 
 OWN_CHECKS = check-vt check-vt-bad check-scan-shift check-scan-shift-bad check-four-state check-four-state-bad \
-    check-flat-timing check-flat-timing-bad check-ir check-ir-bad
+    check-flat-timing check-flat-timing-bad check-scan-enable-bad check-ir check-ir-bad
 
 .PHONY: own-checks checks-inputs $(OWN_CHECKS)
 
@@ -135,6 +135,18 @@ check-flat-timing-bad: checks-inputs
 	  $(call timing_session,$(CHECK_SCRIPTS)/flat_timing.tcl,$(CHECKS)/bad/flat.log); status=$$?; \
 	  grep -h "^flat " $(CHECKS)/bad/flat.log; \
 	  [ $$status -ne 0 ] && grep -q "^flat timing: negative slack" $(CHECKS)/bad/flat.log
+
+# The flat shift runs above time scan_en to every SE pin. The failing twin holds it high by case analysis again,
+# which removes those paths.
+check-scan-enable-bad: checks-inputs
+	@mkdir -p $(CHECKS)/bad
+	@sed 's/^create_clock .*/&\nset_case_analysis 1 [get_ports scan_en]/' constraints/ieu_shift.sdc > $(CHECKS)/bad/scan_enable.sdc
+	@grep -q "^set_case_analysis 1 \[get_ports scan_en\]$$" $(CHECKS)/bad/scan_enable.sdc || { echo "scan enable: no fault planted"; exit 1; }
+	@$(FLAT_INPUTS) FLAT_LANE_SPEF=$(CHECK_INPUTS)/lane_ss.spef FLAT_SDC=$(CHECKS)/bad/scan_enable.sdc \
+	  FLAT_MODE=shift FLAT_CORNER=ss FLAT_REPORT=$(CHECKS)/bad/scan_enable.rpt \
+	  $(call timing_session,$(CHECK_SCRIPTS)/flat_timing.tcl,$(CHECKS)/bad/scan_enable.log); status=$$?; \
+	  grep -h "^flat " $(CHECKS)/bad/scan_enable.log; \
+	  [ $$status -ne 0 ] && grep -q "^flat timing: no max path from scan_en" $(CHECKS)/bad/scan_enable.log
 
 # static IR drop of the assembled cluster: workload activity from several start states, power per instance, the
 # grid flat and by level. Each grade runs the workload at its own period, against its own sign-off runs, and holds

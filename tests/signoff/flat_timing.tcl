@@ -85,15 +85,56 @@ foreach partner {a b} {
 }
 foreach partner_line $partner_lines { puts $partner_line }
 
+# In shift the scan enable is free, and its paths to the scan flops' SE pins and to the clock gates' test enables
+# must be timed and met.
+set enable_lines {}
+set enable_missed 0
+if {$mode eq "shift"} {
+    set enable [get_ports -quiet scan_en]
+    if {[llength $enable] != 1} { error "flat timing: no scan_en port" }
+    foreach {class pattern} {flops SDF* gates ICG*} {
+        set cells [get_cells -quiet -hierarchical -filter "ref_name =~ $pattern"]
+        set pins [get_pins -quiet -of_objects $cells -filter "direction == input"]
+        set pins [lsearch -all -inline -glob [lmap pin $pins { get_full_name $pin }] */SE]
+        if {[llength $pins] == 0} { error "flat timing: no SE pins on $pattern cells" }
+        set slacks {}
+        foreach delay {max min} {
+            set paths [find_timing_paths -from $enable -to [get_pins $pins] -path_delay $delay -group_path_count 1]
+            if {[llength $paths] == 0} {
+                puts "flat timing: no $delay path from scan_en to the SE pins of the $class"
+                set enable_missed 1
+                lappend slacks nan
+                continue
+            }
+            set slack [get_property [lindex $paths 0] slack]
+            if {$slack < 0} { set enable_missed 1 }
+            lappend slacks $slack
+        }
+        lappend enable_lines [format "flat %s %s scan_en to %d %s SE pins setup_wns %.1f hold_wns %.1f (%s)" \
+            $mode $corner [llength $pins] $class {*}$slacks $state]
+    }
+}
+foreach enable_line $enable_lines { puts $enable_line }
+
 set out [open $report w]
 puts $out $line
 foreach partner_line $partner_lines { puts $out $partner_line }
+foreach enable_line $enable_lines { puts $out $enable_line }
 close $out
 report_checks -path_delay max -group_path_count 5 -format end -digits 1 >> $report
 report_checks -path_delay min -group_path_count 5 -format end -digits 1 >> $report
 report_checks -path_delay max -digits 1 >> $report
 report_checks -path_delay min -digits 1 >> $report
 
+if {$mode eq "shift"} {
+    report_checks -from [get_ports scan_en] -path_delay max -digits 1 >> $report
+    report_checks -from [get_ports scan_en] -path_delay min -digits 1 >> $report
+}
+
+if {$enable_missed} {
+    puts "flat timing: the scan enable is not timed or not met in $mode at $corner"
+    exit 1
+}
 if {$setup_wns < 0 || $hold_wns < 0} {
     puts "flat timing: negative slack in $mode at $corner"
     exit 1
