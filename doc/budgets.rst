@@ -255,7 +255,8 @@ The top shares assume buffered wire on M5 to M7 of about 0.75 ps/um at SS. The l
 vertical partner link of about 110 um, and the longest top-to-lane path is the flush and configuration broadcast from
 the west dispatch copy to the east lanes, about 250 um. Hold is checked against an input and output delay of 0 ps at every port.
 
-In ``shift`` every port is held to 40% of the 10 ns period, in and out, and ``scan_en`` is 1 by case analysis.
+In ``shift`` every port is held to 40% of the 10 ns period, in and out. ``scan_en`` is left free there, so its paths
+from the port to the SE pins of the scan flops and to the test enables of the clock gates are timed in that mode.
 
 Port budgets at 1.0 GHz
 -----------------------
@@ -270,7 +271,7 @@ and the top takes the rest. The scan outputs are the exception. A chain ends on 
 puts last, often a queue entry deep in the lane, and the lane's own timing report read -11.1 ps against a 180 ps
 share at SS (run 036), while the top's wire from the lane pin to the cluster's ``scan_out`` pin took 123 ps of its
 210 ps. The scan outputs therefore get 190 ps in the lane and 170 ps in the top. Both levels hold ``scan_en`` low in
-``func``, so the chain links themselves are timed only in ``shift``. The flush and throttle inputs give the lane the longer
+``func``, so the chain links and the enable's own paths are timed only in ``shift``. The flush and throttle inputs give the lane the longer
 share, because their logic inside the lane (the kill compare over all entries and the credit count) is deeper than
 the top's broadcast. The 900 MHz budgets above stay in force for the 900 MHz sign-off of the same layout, and every
 1.0 GHz budget is at least as tight once the period is counted.

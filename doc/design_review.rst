@@ -357,7 +357,8 @@ A reading of release 2.0 as chip integration would take it found R1 to R6, numbe
 the plan for the power recovery of release 2.1, which read only the requirements and that plan, found P1 to P5.
 The RTL change that R5 asks for had one review of its own, which read only the requirements, the specification and
 the change (F1 to F3). W1 to W4 were found in the work on the cluster's layout (run 039), by reading its paths and
-the sign-off's and own checks' reports.
+the sign-off's and own checks' reports. W5 and W6 were found by a reading of the RTL and constraints of commit
+198bb1c against the specification.
 
 .. list-table::
    :header-rows: 1
@@ -396,8 +397,8 @@ the sign-off's and own checks' reports.
        budget, while the README says the reports passed. The lane's ``func`` constraints time the scan paths that
        the top's disable with case analysis on ``scan_en``.
      - medium
-     - Both levels hold ``scan_en`` low in ``func``; the lane's views are written without that case analysis, so
-       the top still times ``scan_en`` in ``shift``. The chain-end path to ``scan_out`` does not pass ``scan_en``,
+     - Both levels hold ``scan_en`` low in ``func`` and leave it free in ``shift``, which times its paths to every
+       SE pin and clock gate test enable (W6). The chain-end path to ``scan_out`` does not pass ``scan_en``,
        so its budget is derived again from the top's measured share (:doc:`budgets`): 780 ps at 1.0 GHz. The README
        gives each level's worst report figure at each grade.
      - ``make reports`` at SS, TT and FF, both grades
@@ -532,3 +533,28 @@ the sign-off's and own checks' reports.
        the lanes need it.
      - ``make check-flat-timing`` (own checks at both grades)
      - open: fails at 1.0 GHz and SS on output ports; passes at 900 MHz, at FF and in shift
+   * - W5
+     - 189 flops that hold the flush index (the eight lane copies, three copies in each dispatch copy, two in each
+       repeater set and one in the redirect pick) took ``disp_rob[8:0]`` on every edge of ``core_clk``, with no
+       clock gate, though they are read only in the cycle after a flush. The redirect pick's redirect registers, the
+       configuration packet stage and the lane enables and throttle were clocked in every cycle too, behind hold
+       multiplexers.
+     - medium
+     - Each flush copy's index loads through a gate enabled by the port's flush decode (``cmp_kill_rob_q`` by its
+       registered flush), the redirect registers through one enabled by any mispredict event, the packet stage
+       through one enabled by the packet decode and the lane enables and throttle through one enabled by the
+       configuration load or reset (Clocking in :doc:`specification`). The queue entries' ready, late and last bits
+       stay on the ungated clock as status bits that wakeup updates in any cycle.
+     - ``make check-flush-clock`` (seen failing on the RTL of 198bb1c in every run, and on its twin); the locked
+       testbench, ``make check-release-compare`` against release 2.0's RTL, coverage, mutants and equivalence of
+       the sign-off on the new RTL
+     - passes
+   * - W6
+     - Both levels held ``scan_en`` by case analysis in both modes, low in ``func`` and high in ``shift``, so no
+       path from the enable's port to an SE pin or a clock gate's test enable was timed at either level.
+     - medium
+     - ``scan_en`` is free in ``shift`` at both levels, which times its paths against that mode's 40% budget, setup
+       at SS and hold at SS and FF, beside the chains (:doc:`floorplan`, Placement). ``func`` still holds it low.
+     - the sign-off's ``shift`` mode at both levels and grades; ``make check-flat-timing`` in ``shift`` with its
+       twin ``check-scan-enable-bad`` (the enable held high again, seen failing)
+     - passes

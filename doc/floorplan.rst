@@ -350,12 +350,11 @@ bands left a chain end in the base, 270 um from its port. ``scan_en`` gets a buf
 lanes. Timing-driven placement and repair at the slow corner follow. Placement estimates take M4 and M5 for wire
 resistance and capacitance, since the top's nets are long and run mostly on M4 to M7.
 
-In ``func`` the scan enable is held low by case analysis. Both the cluster and the lane give ``scan_en`` a 500 ps
-input budget, so a path from the cluster port to the lane pin would have no time for the enable tree between them
-(it missed by 82 ps at placement). The enable only changes between shift and capture, and its paths and the chains'
-hold are timed in ``shift``.
+In ``func`` the scan enable is held low by case analysis, since it only changes between shift and capture. In
+``shift`` it is free, and its paths from the port to the SE pins of every scan flop and to the test enable of every
+clock gate are timed there with the chains, setup at SS and hold at SS and FF, against the 40% budget of that mode.
 
-Held by case analysis, the enable tree is left out of every repair, and its top reached 2.9 ns of slew against the
+Held by case analysis in ``func``, the enable tree is left out of that mode's repair, and its top reached 2.9 ns of slew against the
 kit's 320 ps. The port therefore drives a ``BUFx12f`` at its pin, and the tree is repaired at placement with the
 enable free. Its cells are then kept through the timing repairs, which would shrink them as cells on a constant
 net. The placement estimate does not see the slew of the tree's upper nets, which cross the die, so the ECO stage
@@ -402,6 +401,11 @@ one of its sinks and the trunk nets left out, since the builder would otherwise 
 to 25 ps, because sign-off holds the port registers to 5% of the period around the mean arrival (50 ps at 1.0 GHz). A gate's registers can lie in both
 spines and up to the north edge, so the builder copies each gate near each group of its registers. Without the
 copies one repeater entry's gate sat in the base and 300 ps of tree followed it.
+
+A gate's clock pin sees the clock some 75 ps before its registers at SS, so its enable has that much less time than
+a register's data input. The flush copies' gates take their enable from the dispatch pins' decode across the die.
+The top therefore uses only the plain gates, whose enable setup is 34 to 40 ps at SS, and not the DC gates, which
+need 60 to 75 ps.
 
 The builder does not bring the top's registers to the lanes' registers: on the routed top of run 025 the lanes'
 registers, taken as the lane pin plus the mean of the earliest and latest register in the lane's view, switched

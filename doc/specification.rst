@@ -155,7 +155,8 @@ flush register of their own from that decode in the flush cycle, so that every c
 that it kills. A single copy in the west spine left the flush index 17 buffers deep to the west lanes at the first
 placement. The decode leaves reset out. Each copy registers ``core_rst_n`` beside itself in the flush cycle and is
 masked with that register in F+1, which gives the same flush as a decode that includes reset, while the reset pin,
-a spine's length away at the south edge, only has to reach a register.
+a spine's length away at the south edge, only has to reach a register. Each copy's index loads through a clock gate
+that the decode enables, so it is clocked in flush cycles only.
 
 Tag repeaters
 ~~~~~~~~~~~~~
@@ -452,7 +453,7 @@ same port in the shift mode only. There is no asynchronous clock and no clock-do
    * - ``shift``
      - ``scan_clk``
      - 10 ns (100 MHz)
-     - ``scan_en`` held at 1 by case analysis
+     - ``scan_en`` free, timed from its port to every SE pin and clock gate test enable
 
 The clock uncertainty is 30 ps for setup and 10 ps for hold, and a 5% derate is applied early and late as the
 specification's on-chip variation.
@@ -472,7 +473,10 @@ top and of all eight lanes switch together.
 
 Clock gates are used throughout, always through ``ieu_clock_gate``. There is one per queue entry write, one per
 pipeline register group, with the valid bits left on the ungated clock, one per late-bypass bus, which stops its data
-registers while the bus is idle, and one per lane. The registered copy of the repeater outputs in each dispatch
+registers while the bus is idle, and one per lane. Each flush copy's index, the configuration packet stage and
+the redirect registers have gates of their own, enabled by the port's flush decode, by the configuration packet
+decode and by any mispredict event of the lanes. The lane enables and the throttle load through a gate enabled by
+the configuration load or by reset. The registered copy of the repeater outputs in each dispatch
 copy is gated as a whole, valid bits included, and loads in any cycle in which a slot of that copy loads, because
 it is read only by the port compare of a slot in the cycle after that slot loaded. The lane gate sits inside the
 lane right after its clock pin, so the top's tree itself is never gated. When a lane's clock may stop is stated under Configuration in

@@ -151,6 +151,18 @@ nothing beside a flush, load data four cycles after its announcement), and wants
 cycle; its run had 813,000 ops, 744,000 completions and 29,000 redirects. Each has a failing twin that enables the
 gate with slot 0's load alone, and both fail on it. CI runs all four.
 
+Flush index clocking
+--------------------
+
+Each flush copy's index is clocked only in a flush cycle (Clocking in :doc:`specification`). ``make
+check-flush-clock`` compiles ``tests/unit/flush_clock_probe.sv`` with the locked testbench. The probe counts the
+flush packets at the port and the rising edges of every ``ieu_clock_gate`` output. The check runs ``workload``,
+``flush``, ``random`` and ``redirect`` and fails when one of the 21 gates of the 189 index flops (eight lane copies,
+three in each dispatch copy, two in each of the three repeater sets and one in the redirect pick) is missing or has
+more edges than the run has flush packets. ``workload`` holds no flush, so there every copy must stay unclocked.
+``make check-flush-clock-bad`` holds the redirect pick's flush gate open and passes only when the check fails on it.
+On the RTL of 198bb1c, where the indices loaded on the ungated clock, the check fails on all 21 copies in every run.
+
 The project's own checks of the assembled cluster (threshold-voltage share, scan shift through every chain, the
 four-state reset simulation, flat timing and the bump-fed IR report) are described in :doc:`ir` and run by
 ``make own-checks``.
