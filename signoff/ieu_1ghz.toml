@@ -24,14 +24,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after the floorplan"
 
-# The ECO stage delays the clock of registers whose setup its repair cannot mend and whose own paths out have time
-# to spare (floorplan chapter, Routing). This one takes the reset from the south pin, 439 ps of buffer chain away
-# at the east repeater, with its budget counted from the reference register's late clock, and gets two stages: its
-# clock comes some 58 ps after the top's mean at SS, and its own paths out keep over 200 ps.
-[[timing.offset]]
-name = ["u_repeater_east.valid_q[6]$_SDFF_PP0_"]
-reason = "clocked late by the ECO's useful skew for the reset input from the south edge; its paths out keep over 200 ps"
-
 [[macro]]
 name = "ieu_lane"
 lef = "build/ieu_lane/views/ieu_lane.lef"
