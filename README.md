@@ -13,6 +13,23 @@ The picture is the routed cluster of commit ab25e0e (drawn by `make pictures` fr
 release run 035 rebuilds to the same layout): two spines of top logic with four lanes on each, the base along the
 south edge, and the power grid up to M9 with the bump landings.
 
+## Present state (run 041, commits fb723aa to 66d4024)
+
+The flush-index copies and the redirect, packet and configuration registers are clocked through gates of their own,
+and `scan_en` is free in `shift` at both levels, so its paths to every SE pin and clock gate test enable are timed
+(design review W5 and W6). Both levels were laid out again and one `make signoff SIGNOFF_FLAGS=--record` ran in the
+working tree (`runs/041-flush-gates-scan-enable.rst`): SIGNOFF PASS for `ieu_lane` (+76.3 ps, 8.76 mW),
+`ieu_lane_1ghz` (+25.2 ps, 9.73 mW), `ieu` (+114.7 ps, hold +10.0 ps, 106.48 mW) and `ieu_1ghz` (+3.7 ps, 118.85 mW),
+so both power targets of release 2.1 (107.6 and 119.6 mW) are now met and `signoff/pending` is empty. Passed: the
+own checks of Vt share (12.21%), scan shift, four-state reset, IR at both grades, flat timing at 900 MHz and in
+`shift` (`scan_en` to 32,736 flops and 691 gates, hold +14.4 ps at FF), every failing twin, the views, their
+comparisons and the reports, `make check-flush-clock` and `make check-release-compare` (outputs equal to release
+2.0's in every cycle). Failed and listed: flat timing at 1.0 GHz and SS, -29.1 ps on `res_data[277]` under the
+layout tool's reading of output budgets (W4), and `make cluster-clock`, with the lanes 1.6 ps after the top against
+the aim of 15 ps (tolerance 12 ps), where the ECO read 9.6 ps and added no stage; that difference was not traced.
+No release run was made of this state. The figures in the tables below are still those of run 040 unless named.
+No ECO script or metal patch was made for this layout.
+
 ## Release
 
 Release 2.0 (commit ab25e0e, run 035) stays the released version. Release 2.1, the power recovery, had its release
@@ -138,11 +155,11 @@ as the sign-off reads them, useful skew on register ends that the repair leaves,
 the extracted wires against an aim of 15 ps; the four sign-offs recorded on one layout and the release run 040 of
 commit 12cd4d9, whose four sign-offs pass with the release bars.
 
-Open: the project's flat timing check fails at 1.0 GHz and SS on output ports in the release run (-33.7 ps, design
+Open since run 041: the cluster clock aim (above). Open: the project's flat timing check fails at 1.0 GHz and SS on output ports in the release run (-33.7 ps, design
 review W4), so release 2.1 is not released; release 2.0 stays the released version. The power target of release
 2.1 is missed. Findings R1 to R6, P1 to P5 and W1 to W4 have rows in `doc/design_review.rst`, with the state of each.
 
-`signoff/pending` holds one row of the project's own: the power target of release 2.1, missed (109.9 mW at 900 MHz
+`signoff/pending` is empty since run 041, which meets both power targets. Before it, the list held the power target of release 2.1, missed (109.9 mW at 900 MHz
 against 107.6 mW, 122.7 mW at 1.0 GHz against 119.6 mW, runs 039 and 040). The lanes gave back 5.7 mW; the top's
 own cells drew 2.4 mW more than in release 2.0, most of it in repeaters on the long wires around the congested base,
 and each lane is stated at its grade's busiest flat lane. The three attempts were the lane's sizing, tree and recovery
