@@ -15,6 +15,9 @@ TOOL_VERSIONS := $(shell gatesyn --version 2>&1; laypnr --version 2>&1; eqcheck 
 synthesize = gatesyn tools/synth.tcl top=$(1) out=$(2) sdc=$(3) threads=$(SYNTHESIS_THREADS) \
     "libs=$(SLOW_LIBERTY)" "sources=$(4)" $(5) > $(2)/1_synth.log 2>&1 || { tail -n 20 $(2)/1_synth.log; exit 1; }
 
+# a layout session's command line without its script, for sessions that a layout script starts itself
+LAYOUT_SESSION = laypnr -threads $(LAYOUT_THREADS) -exit -no_splash
+
 # $(call layout,SCRIPT,LOG)
 layout = LAYOUT_HOOKS=$(abspath tools/hooks/layout.tcl) laypnr -threads $(LAYOUT_THREADS) -exit -no_splash $(1) > $(2) 2>&1 || { tail -n 20 $(2); exit 1; }
 
