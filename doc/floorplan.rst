@@ -472,10 +472,17 @@ cells whose paths keep more than 25 ps, as the lane's recovery stage does (see `
 are routed with the round's own. Hold repair in each round pads input port paths at their registers and lane pins,
 with the ports' own buffer trees held.
 
-Before its first round the stage measures the lanes' clock against the top's registers on the extracted wires and
-adds one more delay stage at each lane tap for each whole stage, about 16 ps, by which the lanes switch earlier
-than the aim of 15 ps after the top (the first from half a stage on); the route stage sets its stages on the
-global routes, whose estimate runs 39 to 60 ps off (:doc:`integration`, Clock). Stages are not taken out.
+Before its first round and after each round's routing the stage times the lanes' clock against the top's registers
+on the flat cluster, as the cluster clock figures do: the routed top's netlist and extraction with the lane's
+netlist and extraction in each copy, under the hand-off constraints, in a layout session of its own. The next
+round adds one more delay stage at each lane tap for each whole stage, about 16 ps, by which the lanes switch
+earlier than the aim of 15 ps after the top (the first from half a stage on). A round that leaves stages due does
+not end the stage and is not kept before one that leaves none. The route stage sets its stages on the global
+routes, whose estimate runs 39 to 60 ps off (:doc:`integration`, Clock), and a round whose router routes every net
+again routes the clock's trunks again with them, which moves the lanes by some ps; hence the reading after each
+round. The stage's own timer, with each lane as its timing view, reads the lanes some 2 ps later than the flat
+timing, since the view gives the lane's tree as the midpoint of its earliest and latest register rather than
+their mean; the log prints that reading beside the flat one. Stages are not taken out.
 
 After each round's setup repair, what is left on register ends is taken by useful skew: a register whose setup
 stays under 10 ps on the layout tool's reading gets a ``BUFx2`` on its clock pin, one stage at a time and up to

@@ -70,6 +70,40 @@ proc routed_slack {} {
         [sta::max_slew_violation_count]
 }
 
+# The lanes' clock against the top's registers on the flat cluster, as the cluster clock figures read it, from the
+# extraction that routed_slack has just written (flow/top/lane_offset.tcl, in a session of its own). Each call's
+# netlist and log stay in 6_eco.lanes. Returns the top registers' mean less the lanes', in ps, and both means.
+set lane_offset_calls 0
+proc flat_lane_offset {} {
+    global build root
+    set dir $build/6_eco.lanes
+    file mkdir $dir
+    set call [incr ::lane_offset_calls]
+    write_verilog -remove_cells [get_lib_cells {TAPCELL_ASAP7_75t_L FILLER*_ASAP7_75t_L DECAP*_ASAP7_75t_L}] $dir/top.v
+    set offset_env [list OFFSET_NETLIST=$dir/top.v OFFSET_SPEF=$build/final.spef OFFSET_SDC=$::env(LANE_OFFSET_SDC) \
+        OFFSET_OUT=$dir/offset.$call.txt LANE_NETLIST=$::env(LANE_NETLIST) LANE_SPEF=$::env(LANE_SPEF)]
+    exec env {*}$offset_env {*}$::env(FLAT_SESSION) $root/flow/top/lane_offset.tcl > $dir/offset.$call.log 2>@1
+    set file [open $dir/offset.$call.txt]
+    set text [read $file]
+    close $file
+    if {![regexp -line {^top \d+ ([-\d.]+)$} $text -> top] || ![regexp -line {^lanes \d+ ([-\d.]+)$} $text -> lanes] ||
+        ![regexp -line {^offset ([-\d.]+)$} $text -> offset]} {
+        error "eco: no offset in $dir/offset.$call.txt"
+    }
+    list $offset $top $lanes
+}
+
+# Whole delay stages of about 16 ps due at the lane taps: one for each whole stage by which the lanes switch earlier
+# than the aim of 15 ps after the top's registers, the first from half a stage on. Stages are not taken out.
+proc lane_stages_due {label} {
+    set aim -15.0
+    lassign [flat_lane_offset] gap top lanes
+    set due [expr {$gap - $aim < 8.0 ? 0 : int(($gap - $aim + 8.0) / 16.0)}]
+    puts [format "eco: lanes' clock on the flat cluster %s: top registers %.1f ps, lane registers %.1f ps, lanes %.1f ps after the top against an aim of %.1f ps; %d stages to add" \
+        $label $top $lanes [expr {-$gap}] [expr {-$aim}] $due]
+    return $due
+}
+
 # The output budgets count from the clock at the reference register. The sign-off takes its late arrival there, the
 # layout tool its early one with the reconvergence credit, so the layout tool read every output port some 45 to 55 ps
 # stricter (runs 034 and 039: rf_raddr_valid[11] at -28.5 ps against +16.3 ps), and the repair spent its rounds on
@@ -332,14 +366,16 @@ if {!$finish} {
 
     # The lanes' clock against the top's on the extracted wires (R2 of the design review). The route stage sets the
     # delay stages at the lane taps on the global routes, whose estimate runs 39 to 60 ps off (runs 036 and 038), so
-    # the stages are set here once more: one more stage of about 16 ps for each whole stage by which the lanes
-    # switch earlier than the aim, the first from half a stage on. Stages are not taken out; lanes later than the
-    # aim by more than the tolerance fail the cluster clock figures.
-    set lane_aim -15.0
-    lassign [lane_clock_gap func_slow $::env(LANE_LIB)] gap top lane
-    set lane_stages_due [expr {$gap - $lane_aim < 8.0 ? 0 : int(($gap - $lane_aim + 8.0) / 16.0)}]
-    puts [format "eco: lanes' clock on the extracted wires: top registers %.1f ps, lane registers %.1f ps, lanes %.1f ps after the top against an aim of %.1f ps; %d stages to add" \
-        $top $lane [expr {-$gap}] [expr {-$lane_aim}] $lane_stages_due]
+    # the stages are set here once more, on the flat cluster, before the first round and after each round's routing:
+    # a round whose router routes every net again routes the clock's trunks again too, which moved the lanes 5.8 ps
+    # earlier in run 041. This session's own reading, with each lane as its view, is printed beside the first: the
+    # view gives the lane's tree as the midpoint of its earliest and latest register, 3.8 ps after the registers'
+    # mean on the lane of run 041, and its clock pin as one load. Lanes later than the aim by more than the tolerance
+    # fail the cluster clock figures.
+    lassign [lane_clock_gap func_slow $::env(LANE_LIB)] view_gap top lane
+    puts [format "eco: lanes' clock on the lanes' views: top registers %.1f ps, lane registers %.1f ps, lanes %.1f ps after the top" \
+        $top $lane [expr {-$view_gap}]]
+    set lane_stages_due [lane_stages_due "on the routed top"]
 
     # A round swaps the late cells to SLVT first, which keeps every wire, and is done if that meets every target.
     # Only hold, limits and what the swap leaves short take a repair, whose reroute moves the port paths by up to
@@ -359,7 +395,7 @@ if {!$finish} {
             puts "eco: round $round after the Vt swap at setup $setup ps, hold $hold ps, $slew pins over the slew limit"
         }
         set score [expr {min($setup - $setup_target, $hold - $hold_target) - ($slew > 0 ? 1000 : 0)}]
-        if {$score >= 0 && !$enable_repair} {
+        if {$score >= 0 && !$enable_repair && !$lane_stages_due} {
             file copy -force $build/final.odb $build/6_eco.round$round.odb
             set best $build/6_eco.round$round.odb
             set stop "round $round met every target after its Vt swap, with no repair to route"
@@ -368,7 +404,9 @@ if {!$finish} {
         eco_round
         lassign [routed_slack] setup hold slew
         puts "eco: round $round at setup $setup ps, hold $hold ps, $slew pins over the slew limit"
-        set score [expr {min($setup - $setup_target, $hold - $hold_target) - ($slew > 0 ? 1000 : 0)}]
+        set lane_stages_due [lane_stages_due "after round $round"]
+        # a round that leaves lane stages due is not kept before one that leaves none
+        set score [expr {min($setup - $setup_target, $hold - $hold_target) - ($slew > 0 ? 1000 : 0) - ($lane_stages_due ? 1000 : 0)}]
         file copy -force $build/final.odb $build/6_eco.round$round.odb
         set gain [expr {$score - $best_score}]
         if {$gain > 0} {
@@ -379,7 +417,7 @@ if {!$finish} {
             set stop "round $round met every target after its repair"
             break
         }
-        if {$round > 1 && $gain < 1.0} {
+        if {$round > 1 && $gain < 1.0 && !$lane_stages_due} {
             set stop "round $round gained under 1 ps on the best round"
             break
         }

@@ -20,8 +20,13 @@ TOP_FLOW = flow/common/procs.tcl flow/common/scan.tcl flow/top/ports.tcl tools/h
 LANE_VIEWS_HASH = $(shell sha256sum $(LANE_LEF) $(LANE_LIB) $(LANE_FAST_LIB) | cut -c1-16)
 
 TOP_LAYOUT = TOP_BUILD=$(TOP) LANE_LEF=$(abspath $(LANE_LEF)) LANE_LIB=$(abspath $(LANE_LIB)) LANE_FAST_LIB=$(abspath $(LANE_FAST_LIB))
+# The ECO also times the lanes' clock on the flat cluster, in sessions of its own, from the lane's netlist and
+# extraction and the hand-off constraints.
+LANE_FLAT = $(LANE)/final.v $(LANE)/views/ieu_lane.spef
 TOP_ECO_LAYOUT = TOP_BUILD=$(TOP) LANE_LEF=$(abspath $(LANE_LEF)) LANE_LIB=$(abspath $(LANE_BOUND)/ieu_lane_ss.lib) \
-    LANE_FAST_LIB=$(abspath $(LANE_BOUND)/ieu_lane_ff.lib)
+    LANE_FAST_LIB=$(abspath $(LANE_BOUND)/ieu_lane_ff.lib) LANE_NETLIST=$(abspath $(LANE)/final.v) \
+    LANE_SPEF=$(abspath $(LANE)/views/ieu_lane.spef) LANE_OFFSET_SDC=$(abspath $(TOP)/6_eco.lanes.sdc) \
+    FLAT_SESSION="$(LAYOUT_SESSION)"
 
 .PHONY: synth-top floorplan-top place-top
 
@@ -98,15 +103,17 @@ $(TOP)/5_route.odb: $(TOP)/5_route.stamp
 	@cat $(TOP)/5_route.congestion.rpt $(TOP)/5_route.balance.rpt
 
 # an ECO round only where the routed top still misses, timed through the moved lane views
-$(TOP)/6_eco.stamp: $(TOP)/5_route.odb flow/top/eco.tcl flow/top/clock.tcl flow/top/routing.tcl flow/common/extract.tcl flow/common/downsize.tcl $(TOP_FLOW) $(TOP_SDC) FORCE
-	@for view in $(LANE_BOUND_VIEWS); do [ -f $$view ] || { echo "top ECO: no $$view (make views-lane)"; exit 1; }; done
-	$(call stamp,$(TOOL_VERSIONS) $(LANE_VIEWS_HASH) $(shell cat $(LANE_BOUND_VIEWS) 2>/dev/null | sha256sum | cut -c1-16))
+$(TOP)/6_eco.stamp: $(TOP)/5_route.odb flow/top/eco.tcl flow/top/clock.tcl flow/top/routing.tcl flow/common/extract.tcl flow/common/downsize.tcl \
+    flow/top/lane_offset.tcl flow/views/handoff_sdc.py constraints/ieu_func.sdc $(TOP_FLOW) $(TOP_SDC) FORCE
+	@for view in $(LANE_BOUND_VIEWS) $(LANE_FLAT); do [ -f $$view ] || { echo "top ECO: no $$view (make views-lane)"; exit 1; }; done
+	$(call stamp,$(TOOL_VERSIONS) $(LANE_VIEWS_HASH) $(shell cat $(LANE_BOUND_VIEWS) $(LANE_FLAT) 2>/dev/null | sha256sum | cut -c1-16))
 
 $(TOP)/final.def: $(TOP)/6_eco.stamp
-	rm -f $(TOP)/6_eco.scenes.rpt
+	rm -rf $(TOP)/6_eco.scenes.rpt $(TOP)/6_eco.lanes
+	python3 flow/views/handoff_sdc.py constraints/ieu_func.sdc $(TOP)/6_eco.lanes.sdc
 	$(TOP_ECO_LAYOUT) $(call layout,flow/top/eco.tcl,$(TOP)/6_eco.log)
 	$(TOP_ECO_LAYOUT) ECO_FINISH=1 $(call layout,flow/top/eco.tcl,$(TOP)/6_eco.finish.log)
-	$(call log_check,$(TOP)/6_eco.log $(TOP)/6_eco.finish.log)
+	$(call log_check,$(TOP)/6_eco.log $(TOP)/6_eco.finish.log $(TOP)/6_eco.lanes/offset.*.log)
 	@$(call log_excerpt,$(TOP)/6_eco.log $(TOP)/6_eco.finish.log)
 	@cat $(TOP)/6_eco.scenes.rpt $(TOP)/6_eco.area.rpt
 	@grep -h "^eco: " $(TOP)/6_eco.log $(TOP)/6_eco.finish.log
