@@ -161,7 +161,6 @@ flush packets at the port and the rising edges of every ``ieu_clock_gate`` outpu
 three in each dispatch copy, two in each of the three repeater sets and one in the redirect pick) is missing or has
 more edges than the run has flush packets. ``workload`` holds no flush, so there every copy must stay unclocked.
 ``make check-flush-clock-bad`` holds the redirect pick's flush gate open and passes only when the check fails on it.
-On the RTL of 198bb1c, where the indices loaded on the ungated clock, the check fails on all 21 copies in every run.
 
 The project's own checks of the assembled cluster (threshold-voltage share, scan shift through every chain, the
 four-state reset simulation, flat timing and the bump-fed IR report) are described in :doc:`ir` and run by
