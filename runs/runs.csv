@@ -61,3 +61,15 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 040-release-2.1,2026-12-21,ieu,release signoff at 900 MHz (make signoff --release),117.6,0,9.0,,0,5792.7,47178,12cd4d9
 040-release-2.1,2026-12-21,ieu,release signoff at 1.0 GHz (make signoff --release),6.6,0,9.0,,0,5792.7,47178,12cd4d9
 040-release-2.1,2026-12-21,ieu,own flat timing at 1.0 GHz and SS (fails),-33.7,-799.2,16.7,,,,,12cd4d9
+041-flush-gates-scan-enable,2026-12-22,ieu_lane,whole signoff at 900 MHz with --record,76.3,0,4.9,,0,3490.5,23259,fdcb7e3
+041-flush-gates-scan-enable,2026-12-22,ieu_lane,whole signoff at 1.0 GHz with --record,25.2,0,4.9,,0,3490.5,23259,fdcb7e3
+041-flush-gates-scan-enable,2026-12-22,ieu,ECO round 2 (layout tool's reading with output budgets taken again),3.8,,10.1,,,,,fb723aa
+041-flush-gates-scan-enable,2026-12-22,ieu,whole signoff at 900 MHz with --record,114.7,0,10.0,,0,5521.1,43791,f4bafa4
+041-flush-gates-scan-enable,2026-12-22,ieu,whole signoff at 1.0 GHz with --record,3.7,0,10.0,,0,5521.1,43791,f4bafa4
+041-flush-gates-scan-enable,2026-12-22,ieu,own flat timing at 1.0 GHz and SS (fails; TNS not recorded),-29.1,,,,,,,f4bafa4
+042-lane-clock-flat,2026-12-22,ieu,ECO round 2 with the lanes' offset timed flat (layout tool's reading),5.6,,9.2,,,,,c0c6a6f
+042-lane-clock-flat,2026-12-22,ieu_lane,whole signoff at 900 MHz with --record,76.3,0,4.9,,0,3490.5,23259,c0c6a6f
+042-lane-clock-flat,2026-12-22,ieu_lane,whole signoff at 1.0 GHz with --record,25.2,0,4.9,,0,3490.5,23259,c0c6a6f
+042-lane-clock-flat,2026-12-22,ieu,whole signoff at 900 MHz with --record,116.3,0,9.4,,0,5526.9,43830,c0c6a6f
+042-lane-clock-flat,2026-12-22,ieu,whole signoff at 1.0 GHz with --record,5.3,0,9.4,,0,5526.9,43830,c0c6a6f
+042-lane-clock-flat,2026-12-22,ieu,own flat timing at 1.0 GHz and SS (fails),-30.1,-631.0,20.8,,,,,c0c6a6f
