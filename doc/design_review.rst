@@ -378,7 +378,7 @@ the sign-off's and own checks' reports. W5 and W6 were found by a reading of the
        the flat total at 1.0 times the workload passes the top's sign-off figure. Each configuration states the
        busiest flat lane of its grade, rounded up.
      - ``make check-ir`` at both grades; ``check-ir-bad`` with a statement of 5 mW (seen failing)
-     - passes: seen failing on release 2.0 (``u_lane4`` and ``u_lane5`` over 10.0 mW, run 036) and on the twin; in release run 040 the busiest flat lane draws 9.297 and 10.332 mW against the 9.3 and 10.4 mW stated, and the twin stated at 5 mW fails
+     - passes: seen failing on release 2.0 (``u_lane4`` and ``u_lane5`` over 10.0 mW, run 036) and on the twin; in run 042 the busiest flat lane draws 8.990 and 9.989 mW against the 9.3 and 10.4 mW stated, and the twin stated at 5 mW fails
    * - R2
      - The lanes' registers switch 30 to 37 ps after the top's, though the top's tree aims for the lanes 15 ps
        ahead, and the cause was not traced.
@@ -388,10 +388,11 @@ the sign-off's and own checks' reports. W5 and W6 were found by a reading of the
        matches the flat timing within 1 ps. The aim is the lanes 15 ps after the top at SS, where the worst
        top-to-lane and lane-to-top setup paths at 1.0 GHz keep about equal slack and the top-to-lane hold at FF
        loses least (P5, run 039). The route stage keeps the lanes at or before the aim on the global routes, and
-       the ECO stage measures the offset on the extracted wires and adds the stages still due. The cluster clock
-       figures report the offset against the aim and fail outside 12 ps.
+       the ECO stage times the offset on the flat cluster, as the cluster clock figures do, before its first round
+       and after each round's routing, and adds the stages still due in the next round. The cluster clock figures
+       report the offset against the aim and fail outside 12 ps.
      - ``make cluster-clock`` and its twin against the old aim (seen failing); ``make trace-lane-clock``
-     - passes on the top of run 039 (lanes 14.2 ps after the top at SS, the ECO added no stage); the twin against release 2.0's aim fails
+     - passes on the top of run 042 (lanes 16.4 ps after the top at SS; the ECO added one stage in round 2, after round 1's routing of every net had left them 0.9 ps after); the twin against release 2.0's aim fails
    * - R3
      - The lane's own 1.0 GHz report shows -3.3 ps at SS from a queue entry to ``scan_out[4]`` against its 820 ps
        budget, while the README says the reports passed. The lane's ``func`` constraints time the scan paths that
@@ -431,7 +432,7 @@ the sign-off's and own checks' reports. W5 and W6 were found by a reading of the
        round now ends the stage when its swap meets every target without a reroute, and the stage stops when a
        round gains under 1 ps on the best one; it says why it stops (:doc:`floorplan`, Routing).
      - the ECO log of the release run (``eco: stop:``)
-     - passes: the ECO of run 039 and of release run 040 stopped in round 2, which met every target after its repair
+     - passes: the ECO of run 042 stopped in round 2, which met every target after its repair
    * - P1
      - Release 2.0's power scales with the clock, so leakage at TT is near zero and Vt swaps save nothing; at the
        workload every slot loads in nearly every cycle, so a dispatch-side gate saves little; the rise is in the
@@ -440,7 +441,7 @@ the sign-off's and own checks' reports. W5 and W6 were found by a reading of the
      - The means aim at the lane's cells and clock tree and at the top's repair, after the breakdown of run 036.
        No Vt swap is counted as a saving.
      - run 036 (breakdown before any layout change), runs 037 and 038
-     - passes for the lane (run 037); the top's own cells drew 2.4 mW more than in release 2.0 on the closed layout of run 039, so the cluster is at 109.9 mW against 107.6 mW, which stands in the pending list
+     - passes: 106.54 mW against 107.6 mW at 900 MHz (run 042)
    * - P2
      - The target and its baseline were measured on different bases, and lane pins' nets may be counted twice.
      - medium
@@ -448,13 +449,13 @@ the sign-off's and own checks' reports. W5 and W6 were found by a reading of the
        analysis; the flat total at 1.0 times the workload is reported beside it. Where boundary nets are counted is
        stated in :doc:`integration`.
      - ``make check-ir`` at both grades; both top sign-offs
-     - passes in release run 040: the configurations state 9.3 and 10.4 mW, the busiest flat lanes draw 9.297 and 10.332 mW, and the flat totals (109.76 and 121.97 mW) stay under the top's figures (109.92 and 122.67 mW)
+     - passes in run 042: the configurations state 9.3 and 10.4 mW, the busiest flat lanes draw 8.990 and 9.989 mW, and the flat totals (104.00 and 115.56 mW) stay under the top's figures (106.54 and 118.92 mW)
    * - P3
      - 5% under 125.7 mW (119.4 mW) is tighter than 107.6 mW scaled by the clock.
      - low
      - The 1.0 GHz target is 119.6 mW.
      - ``ieu_1ghz`` power figure
-     - open: 122.7 mW at the recorded sign-off of run 039, in the pending list
+     - passes: 118.92 mW against 119.6 mW (run 042)
    * - P4
      - A gate on the copy enabled by one slot's load would lose a lone dispatch on another slot; the locked
        sustained run cannot tell the enables apart.
@@ -469,7 +470,7 @@ the sign-off's and own checks' reports. W5 and W6 were found by a reading of the
      - The cause is traced first (R2), and the aim is chosen from both directions' slack: the lanes 15 ps after the
        top at SS (run 039).
      - cluster clock figures; flat timing at both grades and FF hold
-     - passes for the sign-off at both grades and FF hold (release run 040, lanes 14.2 ps after the top); the flat timing at 1.0 GHz and SS fails on output ports under the layout tool's reading (W4)
+     - passes for the sign-off at both grades and FF hold (run 042, lanes 16.4 ps after the top); the flat timing at 1.0 GHz and SS fails on output ports under the layout tool's reading (W4)
    * - F1
      - The enable of the new gate is slot 0's gate-enable path plus a four-input OR, and drives 90 flops; its
        clock-gating check at 1.0 GHz must close.
@@ -509,14 +510,15 @@ the sign-off's and own checks' reports. W5 and W6 were found by a reading of the
        repeater is (439 ps of ``BUFx12f`` chain), no sizing mends it (run 038: -23.8 ps at 1.0 GHz).
      - high
      - Useful skew in the ECO: a buffer on the clock pin of a register that still misses after the repair, while
-       its paths out and its hold at FF keep the margin. The sign-off configurations list the one register that
-       lies beyond the window for port registers (5% of the period) as clocked apart for pin timing.
+       its paths out and its hold at FF keep the margin. A lifted register that lies beyond the window for port
+       registers (5% of the period) is listed in the sign-off configurations as clocked apart for pin timing; on
+       the present layout none does (worst port register 29.7 ps from the mean at SS, run 042).
      - sign-off ``slack`` and ``clocks`` at both grades
-     - passes (run 039)
+     - passes (run 042)
    * - W3
-     - The registers that the ECO lifts are chosen by the build, while the configurations name the one beyond the
-       window: a rebuild that lifts another register past it fails the sign-off's clock check until the list is
-       renewed.
+     - The registers that the ECO lifts are chosen by the build, while the configurations name those beyond the
+       window (none on the present layout): a rebuild that lifts a register past it fails the sign-off's clock
+       check until the list is renewed.
      - low
      - Stated here and in the README; the check fails visibly, it does not pass silently.
      - sign-off ``clocks``
@@ -532,7 +534,7 @@ the sign-off's and own checks' reports. W5 and W6 were found by a reading of the
        south edge shorter, in placement or in the base's routing, with the lanes' clock kept where the paths into
        the lanes need it.
      - ``make check-flat-timing`` (own checks at both grades)
-     - open: fails at 1.0 GHz and SS on output ports; passes at 900 MHz, at FF and in shift
+     - open: fails at 1.0 GHz and SS on output ports (run 042: -30.1 ps on ``res_data[277]``, in the pending list); passes at 900 MHz, at FF and in shift
    * - W5
      - 189 flops that hold the flush index (the eight lane copies, three copies in each dispatch copy, two in each
        repeater set and one in the redirect pick) took ``disp_rob[8:0]`` on every edge of ``core_clk``, with no

@@ -490,8 +490,10 @@ three, while its own paths out keep the needed time and 20 ps more, its hold at 
 less than 60 ps after the top's mean at SS. Run 038's top missed 1.0 GHz at the sign-off on the reset from the
 south pin to the east repeater's valid registers, 439 ps of ``BUFx12f`` chain into registers whose paths out kept
 +219 ps, which no sizing mends: the input's budget counts from the late clock at the reference register and the
-capture from the early clock at the end, 37 ps apart there. The lifted registers sit on port paths, so the
-sign-off configurations list them as clocked apart for pin timing.
+capture from the early clock at the end, 37 ps apart there. A lifted register on a port path whose clock lies
+beyond the sign-off's window for port registers (5% of the period from the mean) would be listed in the sign-off
+configurations as clocked apart for pin timing; on the present layout none lies beyond it, and the configurations
+list none.
 
 The targets are read in the layout tool, which reads output ports 40 to 55 ps stricter than the sign-off, since it
 takes the early clock at the reference register where the sign-off takes the late one (tools' notes). Since run 039

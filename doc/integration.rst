@@ -323,8 +323,9 @@ the top, the sign-off at 1.0 GHz read +3.4 ps on the worst top-to-lane path (``c
 the same slack with the lanes some 17 ps after the top; the worst hold at FF is a top-to-lane path (``disp_opcode``,
 +8.4 ps in release 2.0), which a later lane would cost, so the aim stays on the early side of that. Release 2.0's
 lanes, 37 ps after, left the lane-to-top paths 2.8 ps. The route stage keeps the lanes at or before the aim on the
-global routes, and the ECO stage measures the offset on the extracted wires and adds a stage of about 16 ps for each
-whole stage by which the lanes are early. ``make cluster-clock`` fails where the offset at SS lies more than 12 ps
+global routes, and the ECO stage times the offset on the flat cluster, as ``make cluster-clock`` does, before its
+first round and after each round's routing, and adds a stage of about 16 ps for each whole stage by which the lanes
+are early. ``make cluster-clock`` fails where the offset at SS lies more than 12 ps
 from the aim, three quarters of a stage. Paths from the top into a lane see that offset as a gain in setup and a
 loss in hold (worst hold path into a lane at SS +40.6 ps of slack with +25.5 ps of skew), and paths from a lane into
 the top the reverse (worst setup path at SS +133.7 ps of slack at 900 MHz with -40.6 ps of skew). Inside a lane and
