@@ -24,11 +24,12 @@ and the clock gate on the dispatch copies' copy of the repeater outputs), the cl
 and on the redirect, packet and configuration registers, `scan_en` free and timed in `shift` at both levels, and the
 lanes' clock offset timed on the flat cluster in the top's ECO (design review R5, W5, W6 and R2). No port changes its
 cycle behaviour: the locked testbench passes unchanged, and `make check-release-compare` co-simulates the cluster's
-RTL against release 2.0's. Its layout is that of run 042 (`runs/042-lane-clock-flat.rst`): both levels built from a
-clean build folder at commit c0c6a6f and one `make signoff SIGNOFF_FLAGS=--record` in the working tree, which gave
+RTL against release 2.0's. Its layout is that of run 042 (`runs/042-lane-clock-flat.rst`): both levels built from an
+empty build folder (at 475a5fb, whose stages up to the top's routing are those of c0c6a6f), the top's ECO and all
+after it at c0c6a6f, and one `make signoff SIGNOFF_FLAGS=--record` in the working tree, which gave
 SIGNOFF PASS for `ieu_lane` and `ieu_lane_1ghz` (27 checks each) and for `ieu` and `ieu_1ghz` (30 checks each), with
-the lock compared; the run wrote its figures into `runs/signoff.csv`, so its record check did not apply. The floorplan check of the routed top, the hand-off
-views with their comparison, the lane views' comparison, the cluster clock figures, the reports and every failing
+the lock compared; the run wrote its figures into `runs/signoff.csv`, so its record check did not apply. The
+floorplan check of the routed top, the hand-off views with their comparison, the lane views' comparison, the cluster clock figures, the reports and every failing
 twin passed in the same run. Of the own checks, threshold-voltage share, scan shift, four-state reset, flat timing
 at 900 MHz and in `shift`, and the flat IR check at both grades passed; the flat timing at 1.0 GHz fails and stands
 in `signoff/pending`.
