@@ -529,8 +529,8 @@ are sized by their length and load, not by slack.
 Results
 -------
 
-Release 2.0 (run 035) keeps this floorplan and grid; its figures at both grades are in the README and the record
-of run 035, and the table below stays that of release 1.1. The figures below come from the whole sign-off run of the
+Release 2.0 (run 035) keeps this floorplan and grid; its figures at both grades are in the record of run 035, and
+the README gives those of the layout at the head of main. The table below stays that of release 1.1. The figures below come from the whole sign-off run of the
 routed top in the release run 031, with the lanes timed
 by their moved slow, typical and fast views and drawing the power of their own run. Timing, IR drop and power at the top level
 rest on those views, so what happens inside a lane is left out of them. The cell density counts the top's cells

@@ -38,7 +38,8 @@ port budgets are the same figures in picoseconds in both. Integration sets the g
      - 0.7% and 1.7%
 
 The figures that differ between the grades are the slack, the workload's power and the static drop, which grow with
-the clock. The README gives both grades' figures from the release run.
+the clock. The README gives both grades' figures for the layout at the head of main, and the record of each
+release's run gives that release's figures (run 035 for release 2.0).
 
 Hand-off views
 --------------
@@ -361,7 +362,8 @@ states. The stated lane power must bound every lane of the flat analysis, in whi
 recorded activity, and the IR check fails where one draws more, or where the flat total at 1.0 times the workload
 passes the top's figure. A lane's input nets count in the top's figure. A lane's output nets count in the lane's
 own run only up to the 10 fF that its constraints load each output with, and the top's wires from a lane output to
-its first cell count in neither (run 036). The figures of each release are in the README.
+its first cell count in neither (run 036). The README gives the power at both grades for the layout at the head of
+main, and the record of each release's run gives that release's power.
 
 Scan
 ----
