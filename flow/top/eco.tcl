@@ -64,7 +64,6 @@ proc routed_slack {} {
         read_sdc -mode $mode [flow_sdc ieu $mode]
     }
     set_mode func
-    credit_outputs
     read_spef $build/final.spef
     list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
         [sta::max_slew_violation_count]
@@ -102,34 +101,6 @@ proc lane_stages_due {label} {
     puts [format "eco: lanes' clock on the flat cluster %s: top registers %.1f ps, lane registers %.1f ps, lanes %.1f ps after the top against an aim of %.1f ps; %d stages to add" \
         $label $top $lanes [expr {-$gap}] [expr {-$aim}] $due]
     return $due
-}
-
-# The output budgets count from the clock at the reference register. The sign-off takes its late arrival there, the
-# layout tool its early one with the reconvergence credit, so the layout tool read every output port some 45 to 55 ps
-# stricter (runs 034 and 039: rf_raddr_valid[11] at -28.5 ps against +16.3 ps), and the repair spent its rounds on
-# ports that pass while the paths into the lanes missed. In this session each output's setup budget is taken again
-# with the spread between the reference register's early and late clock less 10 ps, so that the ports read some
-# 5 to 10 ps stricter than the sign-off's. The hold budgets and the shift mode are kept as written.
-proc credit_outputs {} {
-    global constraints
-    if {![info exists ::outside]} { error "eco: the constraints set no reference for the port budgets" }
-    set reference [lindex $::outside end]
-    with_output_to_variable text { report_arrival -scene func_slow -digits 3 $reference }
-    if {![regexp {\(core_clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
-        error "eco: no rising core_clk arrival at the reference register"
-    }
-    set credit [expr {$late - $early - 10.0}]
-    set file [open [flow_sdc ieu func]]
-    set lines [split [read $file] \n]
-    close $file
-    set count 0
-    foreach line $lines {
-        if {![regexp {^set_output_delay \{\*\}\$outside -max ([0-9.]+) (.+)$} $line -> budget ports]} continue
-        uplevel #0 [list eval "set_output_delay {*}\$outside -max [expr {$budget - $credit}] $ports"]
-        incr count
-    }
-    if {!$count} { error "eco: no output budget found to take again" }
-    puts [format "eco: %d output budgets read with %.1f ps of the reference register's clock spread" $count $credit]
 }
 
 # the pins of a net, ports included, as a sorted list of names
@@ -331,11 +302,11 @@ proc lift_clocks {target} {
 
 # Cells on late paths move to SLVT in place, which keeps every wire, since both flavours share one layout. The
 # resizer's own Vt swap also added hold buffers and took their wires away, so the masters are swapped here.
-proc swap_vt {target} {
+proc swap_vt {target args} {
     set swapped 0
     for {set pass 1} {$pass <= 5} {incr pass} {
         set cells {}
-        foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $target] {
+        foreach path [find_timing_paths {*}$args -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $target] {
             foreach point [get_property $path points] {
                 set iterm [sta::sta_to_db_pin [get_property $point pin]]
                 if {$iterm eq "NULL"} continue
@@ -354,8 +325,9 @@ proc swap_vt {target} {
     puts "eco: $swapped cells swapped to SLVT"
 }
 
-# The setup target is met slack on the layout tool's reading with the outputs' budgets taken again (credit_outputs);
-# a higher target from the environment makes the rounds go on.
+# The setup target is met slack on the layout tool's own reading, which counts the output budgets from the early
+# clock at the reference register, 45 to 55 ps stricter than the sign-off, as the project's flat timing does. A
+# higher target from the environment makes the rounds go on.
 set setup_target 0.0
 if {[info exists ::env(ECO_SETUP_TARGET)]} { set setup_target $::env(ECO_SETUP_TARGET) }
 
@@ -437,6 +409,15 @@ if {$setup < $setup_target} {
     swap_vt [expr {$setup_target + 20}]
     lassign [routed_slack] setup hold slew
 }
+
+# the outputs with 5 ps in hand for the flat timing, whose lanes read up to 1 ps better than their views
+set output_target 5.0
+set outputs [path_slack -to [all_outputs] -path_delay max]
+if {$outputs < $output_target} {
+    swap_vt $output_target -to [all_outputs]
+    lassign [routed_slack] setup hold slew
+}
+puts [format "eco: outputs at %.1f ps before their swap, %.1f ps after" $outputs [path_slack -to [all_outputs] -path_delay max]]
 puts "eco: final at setup $setup ps, hold $hold ps, $slew pins over the slew limit"
 write_verilog -remove_cells [get_lib_cells {TAPCELL_ASAP7_75t_L FILLER*_ASAP7_75t_L DECAP*_ASAP7_75t_L}] $build/final.v
 report_stage $build/6_eco
