@@ -378,7 +378,7 @@ the sign-off's and own checks' reports. W5 and W6 were found by a reading of the
        the flat total at 1.0 times the workload passes the top's sign-off figure. Each configuration states the
        busiest flat lane of its grade, rounded up.
      - ``make check-ir`` at both grades; ``check-ir-bad`` with a statement of 5 mW (seen failing)
-     - passes: seen failing on release 2.0 (``u_lane4`` and ``u_lane5`` over 10.0 mW, run 036) and on the twin; in run 042 the busiest flat lane draws 8.990 and 9.989 mW against the 9.3 and 10.4 mW stated, and the twin stated at 5 mW fails
+     - passes: seen failing on release 2.0 (``u_lane4`` and ``u_lane5`` over 10.0 mW, run 036) and on the twin; in run 043 the busiest flat lane draws 8.990 and 9.989 mW against the 9.3 and 10.4 mW stated, and the twin stated at 5 mW fails
    * - R2
      - The lanes' registers switch 30 to 37 ps after the top's, though the top's tree aims for the lanes 15 ps
        ahead, and the cause was not traced.
@@ -392,7 +392,7 @@ the sign-off's and own checks' reports. W5 and W6 were found by a reading of the
        and after each round's routing, and adds the stages still due in the next round. The cluster clock figures
        report the offset against the aim and fail outside 12 ps.
      - ``make cluster-clock`` and its twin against the old aim (seen failing); ``make trace-lane-clock``
-     - passes on the top of run 042 (lanes 16.4 ps after the top at SS; the ECO added one stage in round 2, after round 1's routing of every net had left them 0.9 ps after); the twin against release 2.0's aim fails
+     - passes on the top of run 043 (lanes 17.2 ps after the top at SS; the ECO added one stage in round 2, after round 1's routing of every net had left them 0.1 ps before); the twin against release 2.0's aim fails
    * - R3
      - The lane's own 1.0 GHz report shows -3.3 ps at SS from a queue entry to ``scan_out[4]`` against its 820 ps
        budget, while the README says the reports passed. The lane's ``func`` constraints time the scan paths that
@@ -432,7 +432,7 @@ the sign-off's and own checks' reports. W5 and W6 were found by a reading of the
        round now ends the stage when its swap meets every target without a reroute, and the stage stops when a
        round gains under 1 ps on the best one; it says why it stops (:doc:`floorplan`, Routing).
      - the ECO log of the release run (``eco: stop:``)
-     - passes: the ECO of run 042 stopped in round 2, which met every target after its repair
+     - passes: the ECO of run 043 stopped in round 2, which met every target after its repair
    * - P1
      - Release 2.0's power scales with the clock, so leakage at TT is near zero and Vt swaps save nothing; at the
        workload every slot loads in nearly every cycle, so a dispatch-side gate saves little; the rise is in the
@@ -441,7 +441,7 @@ the sign-off's and own checks' reports. W5 and W6 were found by a reading of the
      - The means aim at the lane's cells and clock tree and at the top's repair, after the breakdown of run 036.
        No Vt swap is counted as a saving.
      - run 036 (breakdown before any layout change), runs 037 and 038
-     - passes: 106.54 mW against 107.6 mW at 900 MHz (run 042)
+     - passes: 106.31 mW against 107.6 mW at 900 MHz (run 043)
    * - P2
      - The target and its baseline were measured on different bases, and lane pins' nets may be counted twice.
      - medium
@@ -449,13 +449,13 @@ the sign-off's and own checks' reports. W5 and W6 were found by a reading of the
        analysis; the flat total at 1.0 times the workload is reported beside it. Where boundary nets are counted is
        stated in :doc:`integration`.
      - ``make check-ir`` at both grades; both top sign-offs
-     - passes in run 042: the configurations state 9.3 and 10.4 mW, the busiest flat lanes draw 8.990 and 9.989 mW, and the flat totals (104.00 and 115.56 mW) stay under the top's figures (106.54 and 118.92 mW)
+     - passes in run 043: the configurations state 9.3 and 10.4 mW, the busiest flat lanes draw 8.990 and 9.989 mW, and the flat totals (103.77 and 115.30 mW) stay under the top's figures (106.31 and 118.66 mW)
    * - P3
      - 5% under 125.7 mW (119.4 mW) is tighter than 107.6 mW scaled by the clock.
      - low
      - The 1.0 GHz target is 119.6 mW.
      - ``ieu_1ghz`` power figure
-     - passes: 118.92 mW against 119.6 mW (run 042)
+     - passes: 118.66 mW against 119.6 mW (run 043)
    * - P4
      - A gate on the copy enabled by one slot's load would lose a lone dispatch on another slot; the locked
        sustained run cannot tell the enables apart.
@@ -470,7 +470,7 @@ the sign-off's and own checks' reports. W5 and W6 were found by a reading of the
      - The cause is traced first (R2), and the aim is chosen from both directions' slack: the lanes 15 ps after the
        top at SS (run 039).
      - cluster clock figures; flat timing at both grades and FF hold
-     - passes for the sign-off at both grades and FF hold (run 042, lanes 16.4 ps after the top); the flat timing at 1.0 GHz and SS fails on output ports under the layout tool's reading (W4)
+     - passes for the sign-off and the flat timing at both grades and FF hold (run 043, lanes 17.2 ps after the top)
    * - F1
      - The enable of the new gate is slot 0's gate-enable path plus a four-input OR, and drives 90 flops; its
        clock-gating check at 1.0 GHz must close.
@@ -499,11 +499,12 @@ the sign-off's and own checks' reports. W5 and W6 were found by a reading of the
        try: ``rf_raddr_valid[11]`` at -28.5 ps there and +16.3 ps at the sign-off, ``rf_rdata[700]`` to ``u_lane5``
        at -15.8 and -15.5 ps).
      - high
-     - The ECO takes each output's setup budget again in its own session, less the reference register's spread
-       between early and late clock, and 10 ps of it back (:doc:`floorplan`, Routing). The constraints themselves
-       are unchanged.
-     - the ECO log (``eco: ... output budgets read with ...``); sign-off slack of both grades
-     - passes: on that reading the worst ends of run 039 equal the sign-off's within 1 ps
+     - The ECO keeps the layout tool's reading on every port, as the flat timing does (W4), and the paths into the
+       lanes meet with the lanes' clock timed on the flat cluster (R2) and useful skew (W2) (:doc:`floorplan`,
+       Routing). The constraints themselves are unchanged.
+     - the ECO log (``eco: stop:``); sign-off slack of both grades
+     - passes: the ECO of run 043 met every target on that reading in round 2 (+0.8 ps), and both grades sign off
+       (+112.9 and +1.9 ps)
    * - W2
      - An input's budget counts from the late clock at the reference register and its capture from the early clock
        at the end register; where the path is bound by distance, as the reset from the south pin to the east
@@ -512,9 +513,9 @@ the sign-off's and own checks' reports. W5 and W6 were found by a reading of the
      - Useful skew in the ECO: a buffer on the clock pin of a register that still misses after the repair, while
        its paths out and its hold at FF keep the margin. A lifted register that lies beyond the window for port
        registers (5% of the period) is listed in the sign-off configurations as clocked apart for pin timing; on
-       the present layout none does (worst port register 29.7 ps from the mean at SS, run 042).
+       the present layout none does (worst port register 29.1 ps from the mean at SS, run 043).
      - sign-off ``slack`` and ``clocks`` at both grades
-     - passes (run 042)
+     - passes (run 043)
    * - W3
      - The registers that the ECO lifts are chosen by the build, while the configurations name those beyond the
        window (none on the present layout): a rebuild that lifts a register past it fails the sign-off's clock
@@ -530,11 +531,11 @@ the sign-off's and own checks' reports. W5 and W6 were found by a reading of the
        check read +2.8 ps in release 2.0; run 038 found the lane-to-port paths of this placement through chains of
        ``BUFx3`` where release 2.0 had ``BUFx12f``.
      - high
-     - None in this release: the check is kept as it is and fails. Meeting it needs the lane-to-port paths of the
-       south edge shorter, in placement or in the base's routing, with the lanes' clock kept where the paths into
-       the lanes need it.
+     - The check is kept as it is. The ECO closes the outputs on the same reading (W1) and, after its last round,
+       moves the cells of every output path under 5 ps to SLVT, which keeps every wire.
      - ``make check-flat-timing`` (own checks at both grades)
-     - open: fails at 1.0 GHz and SS on output ports (run 042: -30.1 ps on ``res_data[277]``, in the pending list); passes at 900 MHz, at FF and in shift
+     - passes (run 043: +2.2 ps at 1.0 GHz and SS, against -30.1 ps on ``res_data[277]`` in run 042); at 900 MHz,
+       at FF and in shift too
    * - W5
      - 189 flops that hold the flush index (the eight lane copies, three copies in each dispatch copy, two in each
        repeater set and one in the redirect pick) took ``disp_rob[8:0]`` on every edge of ``core_clk``, with no

@@ -467,9 +467,10 @@ Each round begins by swapping the cells of paths within 20 ps of the setup targe
 keeps every wire. A round whose swap meets every target (setup of 0 ps or more on the layout tool's reading, 6 ps of
 hold, no limit broken) ends the stage without a reroute. Otherwise the round repairs and routes again, and the
 stage stops once a round meets the targets, once a round gains less than 1 ps on the best round so far, or after
-four rounds, and says which. The best round is kept and gets one more swap. The first round also sizes down the
-cells whose paths keep more than 25 ps, as the lane's recovery stage does (see `Power recovery`_), so that their nets
-are routed with the round's own. Hold repair in each round pads input port paths at their registers and lane pins,
+four rounds, and says which. The best round is kept and gets one more swap, after which the cells of every
+output path with less than 5 ps move to SLVT as well, for the flat timing (``make check-flat-timing``). The first
+round also sizes down the cells whose paths keep more than 25 ps, as the lane's recovery stage does (see
+`Power recovery`_), so that their nets are routed with the round's own. Hold repair in each round pads input port paths at their registers and lane pins,
 with the ports' own buffer trees held.
 
 Before its first round and after each round's routing the stage times the lanes' clock against the top's registers
@@ -496,13 +497,9 @@ configurations as clocked apart for pin timing; on the present layout none lies 
 list none.
 
 The targets are read in the layout tool, which reads output ports 40 to 55 ps stricter than the sign-off, since it
-takes the early clock at the reference register where the sign-off takes the late one (tools' notes). Since run 039
-the stage takes each output's setup budget again in its own session, less the reference register's spread between
-early and late clock with 10 ps of it given back, so that the ports read some 5 to 10 ps stricter than the
-sign-off's; the constraints themselves are unchanged. Release 2.0 aimed the rounds at 15 ps of setup and 10 ps of hold on that reading. Its routed top never
-reached them, because each round's reroute of the 3,000 port nets moved the port paths by up to 25 ps and undid
-the round's swap (round 1 of run 036: -18.6 ps after the swap, -45.6 ps after the reroute), so every build ran all
-four rounds, about 40 minutes at 1.0 GHz.
+takes the early clock at the reference register where the sign-off takes the late one (tools' notes). The project's
+flat timing reads them the same way, and the stage keeps that reading, so the outputs that meet it reach the
+sign-off with that much more slack.
 
 Power recovery
 --------------

@@ -73,3 +73,11 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 042-lane-clock-flat,2026-12-22,ieu,whole signoff at 900 MHz with --record,116.3,0,9.4,,0,5526.9,43830,c0c6a6f
 042-lane-clock-flat,2026-12-22,ieu,whole signoff at 1.0 GHz with --record,5.3,0,9.4,,0,5526.9,43830,c0c6a6f
 042-lane-clock-flat,2026-12-22,ieu,own flat timing at 1.0 GHz and SS (fails),-30.1,-631.0,20.8,,,,,c0c6a6f
+043-eco-output-reading,2026-12-22,ieu,scratch: run 042's last round with output paths under 5 ps moved to SLVT (own flat timing at 1.0 GHz and SS),-23.5,-86.4,20.8,,,,,c0c6a6f
+043-eco-output-reading,2026-12-22,ieu,scratch: the same and one more round with outputs on the layout tool's reading (own flat timing at 1.0 GHz and SS),4.2,0,18.8,,,,,c0c6a6f
+043-eco-output-reading,2026-12-22,ieu,ECO round 2 with outputs on the layout tool's reading,0.8,,8.2,,,,,1c5ccd2
+043-eco-output-reading,2026-12-22,ieu_lane,whole signoff at 900 MHz with --record,76.3,0,4.9,,0,3490.5,23259,1c5ccd2
+043-eco-output-reading,2026-12-22,ieu_lane,whole signoff at 1.0 GHz with --record,25.2,0,4.9,,0,3490.5,23259,1c5ccd2
+043-eco-output-reading,2026-12-22,ieu,whole signoff at 900 MHz with --record,112.9,0,8.0,,0,5521.4,43724,1c5ccd2
+043-eco-output-reading,2026-12-22,ieu,whole signoff at 1.0 GHz with --record,1.9,0,8.0,,0,5521.4,43724,1c5ccd2
+043-eco-output-reading,2026-12-22,ieu,own flat timing at 1.0 GHz and SS,2.2,0,18.6,,,,,1c5ccd2

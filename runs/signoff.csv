@@ -1,32 +1,32 @@
 name,figure,value
 ieu,bench_dispatch_to_issue_cycles,3
 ieu,bench_issues_per_cycle,8
-ieu,cell_area_um2,5526.86
+ieu,cell_area_um2,5521.43
 ieu,core_area_um2,84590.2
 ieu,die_area_um2,85854.7
 ieu,excepted_endpoints,0
 ieu,exceptions,1
-ieu,hold_slack_ns,0.009368
+ieu,hold_slack_ns,0.007988
 ieu,period_ns,1.111
-ieu,power_mw,106.542
-ieu,setup_slack_ns,0.116313
+ieu,power_mw,106.314
+ieu,setup_slack_ns,0.112923
 ieu,synth_cells,16887
 ieu,timed_endpoints,28259
-ieu,wire_length_um,1.09047e+06
+ieu,wire_length_um,1.09143e+06
 ieu_1ghz,bench_dispatch_to_issue_cycles,3
 ieu_1ghz,bench_issues_per_cycle,8
-ieu_1ghz,cell_area_um2,5526.86
+ieu_1ghz,cell_area_um2,5521.43
 ieu_1ghz,core_area_um2,84590.2
 ieu_1ghz,die_area_um2,85854.7
 ieu_1ghz,excepted_endpoints,0
 ieu_1ghz,exceptions,1
-ieu_1ghz,hold_slack_ns,0.009368
+ieu_1ghz,hold_slack_ns,0.007988
 ieu_1ghz,period_ns,1
-ieu_1ghz,power_mw,118.917
-ieu_1ghz,setup_slack_ns,0.005313
+ieu_1ghz,power_mw,118.664
+ieu_1ghz,setup_slack_ns,0.001923
 ieu_1ghz,synth_cells,16887
 ieu_1ghz,timed_endpoints,28259
-ieu_1ghz,wire_length_um,1.09047e+06
+ieu_1ghz,wire_length_um,1.09143e+06
 ieu_lane,bench_dispatch_to_issue_cycles,3
 ieu_lane,bench_issues_per_cycle,8
 ieu_lane,cell_area_um2,3490.54

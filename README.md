@@ -9,75 +9,73 @@ cluster `ieu`.
 
 ![routed cluster](doc/images/ieu.png)
 
-The picture is the routed cluster of run 042 (drawn by `make pictures` from its build, the layout of commit
-c0c6a6f): two spines of top logic with four lanes on each, the base along the south edge, and the power grid up to M9
+The picture is the routed cluster of run 043 (drawn by `make pictures` from its build, the layout of commit
+1c5ccd2): two spines of top logic with four lanes on each, the base along the south edge, and the power grid up to M9
 with the bump landings.
 
 ## Release
 
 Release 2.0 (commit ab25e0e, run 035) is the released version. The head of main is not released: no release run (a
-`make signoff SIGNOFF_FLAGS=--release` on a clean clone) has been made of it, and one of the project's own checks,
-the flat timing at 1.0 GHz, fails (below).
+`make signoff SIGNOFF_FLAGS=--release` on a clean clone) has been made of it.
 
 The head of main holds the power recovery of release 2.1 (the lane's sizing, tree and recovery stage, the top's ECO
 and the clock gate on the dispatch copies' copy of the repeater outputs), the clock gates on the flush-index copies
 and on the redirect, packet and configuration registers, `scan_en` free and timed in `shift` at both levels, and the
-lanes' clock offset timed on the flat cluster in the top's ECO (design review R5, W5, W6 and R2). No port changes its
+lanes' clock offset timed on the flat cluster in the top's ECO, whose rounds read the output ports as the project's
+flat timing does (design review R5, W5, W6, R2, W1 and W4). No port changes its
 cycle behaviour: the locked testbench passes unchanged, and `make check-release-compare` co-simulates the cluster's
-RTL against release 2.0's. Its layout is that of run 042 (`runs/042-lane-clock-flat.rst`): both levels built from an
-empty build folder (at 475a5fb, whose stages up to the top's routing are those of c0c6a6f), the top's ECO and all
-after it at c0c6a6f, and one `make signoff SIGNOFF_FLAGS=--record` in the working tree, which gave
+RTL against release 2.0's. Its layout is that of run 043 (`runs/043-eco-output-reading.rst`): both levels built from
+an empty build folder (at 475a5fb, whose stages up to the top's routing are those of 1c5ccd2), the top's ECO and all
+after it at 1c5ccd2, and one `make signoff SIGNOFF_FLAGS=--record` in the working tree, which gave
 SIGNOFF PASS for `ieu_lane` and `ieu_lane_1ghz` (27 checks each) and for `ieu` and `ieu_1ghz` (30 checks each), with
 the lock compared; the run wrote its figures into `runs/signoff.csv`, so its record check did not apply. The
-floorplan check of the routed top, the hand-off views with their comparison, the lane views' comparison, the cluster clock figures, the reports and every failing
-twin passed in the same run. Of the own checks, threshold-voltage share, scan shift, four-state reset, flat timing
-at 900 MHz and in `shift`, and the flat IR check at both grades passed; the flat timing at 1.0 GHz fails and stands
-in `signoff/pending`.
+floorplan check of the routed top, the hand-off views with their comparison, the lane views' comparison, the
+cluster clock figures, the reports, every own check at both grades and every failing twin passed in the same run.
 
 Release 1.1 is commit 3a309db (run 031) and release 1.0 is commit 2228d3e (run 027), both 900 MHz only. Release 2.0
 adds the 1.0 GHz grade. Each stays buildable from its commit.
 
 ## Targets and results
 
-The figures are those of run 042, on the layout of the head of main, at the specification's corners: setup at SS
+The figures are those of run 043, on the layout of the head of main, at the specification's corners: setup at SS
 (0.63 V, 100 C) with 5% OCV and 30 ps of uncertainty, hold at FF with 10 ps, power and IR at TT. The lane's layout
-and sign-off figures equal run 041's. Release 2.0's figures are in `runs/035-release-2.0.rst`. Records of every run
+and sign-off figures equal runs 041 and 042's. Release 2.0's figures are in `runs/035-release-2.0.rst`. Records of every run
 are in `runs/`, the table in `runs/runs.csv` and the recorded sign-off figures in `runs/signoff.csv`.
 
 | target | specification | 900 MHz grade | 1.0 GHz grade |
 |---|---|---|---|
 | period of `core_clk` | 1.111 ns, 1.000 ns | 1.111 ns | 1.000 ns |
-| setup, sign-off of each level, both modes, extracted | 0 ps or more | lane +76.3 ps; top +116.3 ps | lane +25.2 ps; top +5.3 ps |
-| hold at FF | 0 ps or more | lane +4.9 ps; top +9.4 ps | the same |
-| flat timing of the assembled cluster (own check, layout tool's reading of output budgets) | 0 ps or more | SS setup +80.9 ps, hold +20.8 ps; FF hold +4.9 ps | **fails**: SS setup -30.1 ps on `res_data[277]` (the sign-off passes at +5.3 ps), hold +20.8 ps; FF hold +4.9 ps |
-| `scan_en` in `shift`, flat (own check) | 0 ps or more | to 32,736 flops' SE pins setup +4,617.4 ps, hold +50.4 ps at SS and +16.6 ps at FF; to 691 clock gates +4,551.3 ps, hold +150.2 and +71.4 ps | the same |
+| setup, sign-off of each level, both modes, extracted | 0 ps or more | lane +76.3 ps; top +112.9 ps | lane +25.2 ps; top +1.9 ps |
+| hold at FF | 0 ps or more | lane +4.9 ps; top +8.0 ps | the same |
+| flat timing of the assembled cluster (own check, layout tool's reading of output budgets) | 0 ps or more | SS setup +113.2 ps, hold +18.6 ps; FF hold +4.9 ps | SS setup +2.2 ps, hold +18.6 ps; FF hold +4.9 ps |
+| `scan_en` in `shift`, flat (own check) | 0 ps or more | to 32,736 flops' SE pins setup +4,667.1 ps, hold +45.2 ps at SS and +14.9 ps at FF; to 691 clock gates +4,577.0 ps, hold +147.4 and +71.3 ps | the same |
 | port budgets | the specification's, in ps | met | met, the same figures |
-| scan shift, both grades | 100 MHz | top +4,549.3 ps at SS in the sign-off; all 140 chains shift in simulation | the same |
+| scan shift, both grades | 100 MHz | top +4,576.6 ps at SS in the sign-off; all 140 chains shift in simulation | the same |
 | scan chains | at most 300 flops | lane 16 of 230 or 231, top 12 of 264 or 265 | the same |
-| SLVT share of cells | at most 28% | 12.22% of 229,902 cells | the same |
+| SLVT share of cells | at most 28% | 12.24% of 229,796 cells | the same |
 | lane outline | about 2:1 at 54% | 58.75 x 115.56 um die (6,789 um2, goal at most 6,850), 54.96% | the same |
 | cluster outline | near square, channels at most 10 um | 315.14 x 272.43 um (1.16:1, 85,855 um2, goal at most 86,700), channels 9.82 and 4.32 um | the same |
 | top cell density | | 22.1% of the top's own rows (`check-top-routed`) | the same |
 | routing layers | M1 to M7 signal, M8 and M9 power | lane M2 to M6, top M2 to M7 | the same |
-| power, workload at TT (release 2.1 targets 107.6 and 119.6 mW) | | 106.54 mW (lane 8.76 mW on its own run, 9.3 mW stated per lane, busiest flat lane 8.99 mW; flat total 104.00 mW) | 118.92 mW (lane 9.73 mW, 10.4 mW stated, busiest flat lane 9.99 mW; flat total 115.56 mW) |
+| power, workload at TT (release 2.1 targets 107.6 and 119.6 mW) | | 106.31 mW (lane 8.76 mW on its own run, 9.3 mW stated per lane, busiest flat lane 8.99 mW; flat total 103.77 mW) | 118.66 mW (lane 9.73 mW, 10.4 mW stated, busiest flat lane 9.99 mW; flat total 115.30 mW) |
 | static IR, lane's share at workload power | 0.6% (900 MHz), 0.7% (1.0 GHz) | 0.42% | 0.47% |
 | static IR, top's share at workload power | 1.8% (900 MHz), 1.7% (1.0 GHz) | 1.12% | 1.25% |
-| static IR, assembled cluster, flat, 1.25 times the workload | 3% per rail | VDD 12.39 mV (1.77%) at `u_lane5/rebuffer2124`, VSS 9.58 mV (1.37%) at `u_lane0/rebuffer1247`; top share 1.36% of 2.25%, lane 0.57% of 0.75% | VDD 13.77 mV (1.97%) at `u_lane5/_19177_`, VSS 10.64 mV (1.52%) at `u_lane0/rebuffer1247`; top share 1.51% of 2.12%, lane 0.63% of 0.88% |
+| static IR, assembled cluster, flat, 1.25 times the workload | 3% per rail | VDD 12.38 mV (1.77%) at `u_lane5/_19177_`, VSS 9.57 mV (1.37%) at `u_lane0/rebuffer1247`; top share 1.36% of 2.25%, lane 0.57% of 0.75% | VDD 13.76 mV (1.97%) at `u_lane5/rebuffer2124`, VSS 10.64 mV (1.52%) at `u_lane0/rebuffer1247`; top share 1.51% of 2.12%, lane 0.63% of 0.88% |
 | issues per cycle, sustained workload | 8 | 8.000 | 8.000 |
 | dispatch to issue, ready operands, no contention | at most 5 cycles | 3 | 3 |
-| clock at the top's registers, SS (sign-off) | | mean 397.1 ps, skew 41.1 ps with the lifted registers; port registers within 29.7 ps of the mean (window 55.6 ps) | the same (window 50 ps) |
-| lanes' clock against the top's, flat, SS (`make cluster-clock`) | the design's aim: 15 ps after the top, within 12 ps | 16.4 ps after | the same |
-| cells | about 210,000 placed | 229,902 (23,259 a lane, 43,830 top) | the same |
+| clock at the top's registers, SS (sign-off) | | mean 396.9 ps, skew 39.9 ps with the lifted registers; port registers within 29.1 ps of the mean (window 55.6 ps) | the same (window 50 ps) |
+| lanes' clock against the top's, flat, SS (`make cluster-clock`) | the design's aim: 15 ps after the top, within 12 ps | 17.2 ps after | the same |
+| cells | about 210,000 placed | 229,796 (23,259 a lane, 43,724 top) | the same |
 | mutants | 85% of all, 70% of control | lane draw 28 of 30, 20 of 20; cluster draw 29 of 30, 18 of 20 | the same RTL |
 | line and branch coverage | 90% | 100% and 100% | the same |
 
 ### Worst figure of each timing report
 
 `make reports` times each level in the layout tool with the project's extraction, worst setup and hold at SS, TT
-and FF, in `func` at each grade (setup, hold, in ps), run 042 for both levels and run 035 for release 2.0. The
-cluster's 1.0 GHz figure at SS is negative while its sign-off passes (+5.3 ps): the report's timer reads output
-ports stricter than the sign-off (`tools/README.rst`); its worst path runs from `u_lane4/res_data[21]` to
-`res_data[277]`. The lane's worst path at 1.0 GHz and SS runs to `rf_raddr_valid[1]`.
+and FF, in `func` at each grade (setup, hold, in ps), run 043 for both levels and run 035 for release 2.0. The
+report's timer reads output ports stricter than the sign-off (`tools/README.rst`). The cluster's worst path at
+1.0 GHz and SS runs from `disp_opcode[1]` to the enable of lane 5's flush clock gate, and the lane's to
+`rf_raddr_valid[1]`.
 
 | level, grade | SS | TT | FF |
 |---|---|---|---|
@@ -85,10 +83,10 @@ ports stricter than the sign-off (`tools/README.rst`); its worst path runs from 
 | `ieu`, 1.0 GHz, release 2.0 | +2.5, +21.0 | +85.6, +17.9 | +129.7, +8.4 |
 | `ieu_lane`, 900 MHz, release 2.0 | +57.9, +13.9 | +86.3, +12.8 | +107.4, +8.0 |
 | `ieu_lane`, 1.0 GHz, release 2.0 | -3.3, +13.9 | +33.2, +12.8 | +51.9, +8.0 |
-| `ieu`, 900 MHz, run 042 | +80.0, +22.3 | +182.4, +16.1 | +237.0, +9.2 |
-| `ieu`, 1.0 GHz, run 042 | -31.0, +22.3 | +71.4, +16.1 | +126.0, +9.2 |
-| `ieu_lane`, 900 MHz, run 042 | +63.1, +11.1 | +89.8, +12.1 | +106.6, +4.9 |
-| `ieu_lane`, 1.0 GHz, run 042 | +8.0, +11.1 | +39.8, +12.1 | +56.6, +4.9 |
+| `ieu`, 900 MHz, run 043 | +113.2, +18.6 | +203.7, +14.7 | +250.8, +7.9 |
+| `ieu`, 1.0 GHz, run 043 | +2.2, +18.6 | +92.7, +14.7 | +139.8, +7.9 |
+| `ieu_lane`, 900 MHz, run 043 | +63.1, +11.1 | +89.8, +12.1 | +106.6, +4.9 |
+| `ieu_lane`, 1.0 GHz, run 043 | +8.0, +11.1 | +39.8, +12.1 | +56.6, +4.9 |
 
 ## Status
 
@@ -96,32 +94,32 @@ Closed: the specification and interface, the reference model, the RTL of both le
 the 1.0 GHz grade at e7f7e17, for the clock gate of R5 at b017344 and for the flush, redirect, packet and
 configuration gates of W5 at fb723aa, without changing any port's behaviour), the self-checking testbench with
 twelve runs, constraints of both levels in both modes and both grades with `scan_en` timed in `shift`, both levels
-from synthesis to GDS with the top's ECO stage, a whole sign-off of each level at each grade (run 042), the
-project's own checks at both grades but one, the hand-off views with timing models that bound the layout, the
+from synthesis to GDS with the top's ECO stage, a whole sign-off of each level at each grade (run 043), the
+project's own checks at both grades, the hand-off views with timing models that bound the layout, the
 cluster-wide clock figures with the lanes' offset within its aim, the reports at SS, TT and FF, the power targets of
-release 2.1 (106.54 mW against 107.6 mW, 118.92 mW against 119.6 mW), and CI. The checks beside the locked
+release 2.1 (106.31 mW against 107.6 mW, 118.66 mW against 119.6 mW), and CI. The checks beside the locked
 testbench (`make check-flush-clock`, `check-lane-clock`, `check-lone-dispatch`, `check-rob-compare`,
 `check-release-compare`) pass in CI, each with a failing twin.
 
-Open: the project's flat timing check fails at 1.0 GHz and SS on output ports (-30.1 ps on `res_data[277]`, run
-042), the one row of `signoff/pending` (design review W4). No release run has been made of the head of main, so
-release 2.0 stays the released version. Findings R1 to R6, P1 to P5, F1 to F3 and W1 to W6 have rows in
+Open: no release run has been made of the head of main, so release 2.0 stays the released version.
+`signoff/pending` is empty. Findings R1 to R6, P1 to P5, F1 to F3 and W1 to W6 have rows in
 `doc/design_review.rst`, with the state of each.
 
 Weaknesses found along the way:
 
-- The 1.0 GHz grade closes with little to spare: +5.3 ps in the top's sign-off (+14.3 ps in release 2.0).
-  The layout tool reads output ports 40 to 55 ps stricter than the sign-off, since it takes the early clock at the
-  reference register where the sign-off takes the late one (`tools/README.rst`); the ECO takes the output budgets
-  again in its own session so that it reads them as the sign-off does (design review W1), while the flat timing
-  keeps the stricter reading and fails at 1.0 GHz (W4). The useful skew of the ECO raised the top's clock skew at SS
-  from 21.4 ps in release 2.0 to 41.1 ps.
+- The 1.0 GHz grade closes with little to spare: +1.9 ps in the top's sign-off and +2.2 ps in the flat timing
+  (+14.3 and +2.8 ps in release 2.0). The worst path runs from `disp_opcode[1]` to the enable of a lane's flush
+  clock gate. The layout tool reads output ports 40 to 55 ps stricter than the sign-off, since it takes the early
+  clock at the reference register where the sign-off takes the late one (`tools/README.rst`); the ECO and the flat
+  timing both keep that reading (design review W1 and W4), so the outputs have that much more in the sign-off
+  (+57.5 ps at 1.0 GHz). The useful skew of the ECO raised the top's
+  clock skew at SS from 21.4 ps in release 2.0 to 39.9 ps.
 - The ECO stops when a round's Vt swap meets every target, a round meets them after its repair, or a round gains
-  under 1 ps, and says why (run 042: round 2 met every target); a round that leaves lane delay stages due does not
+  under 1 ps, and says why (run 043: round 2 met every target); a round that leaves lane delay stages due does not
   stop it. Its optional downsizing (`ECO_RECOVER=1`) left the top of run 038 at -98.7 ps against -27.0 ps without
   it, and is off.
 - The ECO's router routes every net again, the clock's trunks among them, when markers stay after five calls, and
-  that moves the lanes' clock by some ps (6.5 ps earlier in run 042's round 1). The ECO times the lanes' offset on
+  that moves the lanes' clock by some ps (7.5 ps earlier in run 043's round 1). The ECO times the lanes' offset on
   the flat cluster after each round and adds whole stages of about 16 ps; stages are never taken out, so lanes later
   than the aim by more than 12 ps would fail `make cluster-clock` rather than be mended.
 - Three reviews of the 1.0 GHz RTL changes and one of the clock gate found no fault. The earlier reviews'
@@ -136,7 +134,7 @@ Weaknesses found along the way:
 - Where a top register shares most of its clock path with the reference, the model's early output arc can lie above
   the late one, which kept `scan_out` hold 12.6 ps pessimistic at SS in release 1.1; in release 2.0 every group of the
   model lies within 0.6 ps of the flat timing, and why that case is gone was not traced.
-- The ECO lifts the clock of register ends that its repair leaves (five in run 042). A lifted register on a port
+- The ECO lifts the clock of register ends that its repair leaves (five in run 043). A lifted register on a port
   path beyond the sign-off's window for port registers has to be listed in the configurations as clocked apart; the
   present layout has none and the configurations list none, so a rebuild that lifts one past the window fails the
   sign-off's clock check until it is listed (design review W3).
