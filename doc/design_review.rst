@@ -411,7 +411,7 @@ the sign-off's and own checks' reports. W5 and W6 were found by a reading of the
      - Said plainly in the record of run 035. Release 2.1 is run from one commit with nothing
        changed in the clone, and its record is written after every twin has finished.
      - the release run of 2.1
-     - passes: release 2.0's record says it, the twin failed in run 036's rebuild of release 2.0, and release run 040 of 12cd4d9 ran from one commit with nothing changed in the clone; its record was written after every twin had finished
+     - passes: release 2.0's record says it, the twin failed in run 036's rebuild of release 2.0, and release runs 040 of 12cd4d9 and 044 of 09803bf ran from one commit with nothing changed in the clone; each record was written after every twin had finished
    * - R5
      - The 90-flop copy of the repeater outputs in each dispatch copy is not clock-gated (V7), though the
        specification asks for clock gating throughout.

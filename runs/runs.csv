@@ -81,3 +81,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 043-eco-output-reading,2026-12-22,ieu,whole signoff at 900 MHz with --record,112.9,0,8.0,,0,5521.4,43724,1c5ccd2
 043-eco-output-reading,2026-12-22,ieu,whole signoff at 1.0 GHz with --record,1.9,0,8.0,,0,5521.4,43724,1c5ccd2
 043-eco-output-reading,2026-12-22,ieu,own flat timing at 1.0 GHz and SS,2.2,0,18.6,,,,,1c5ccd2
+044-release-2.1,2026-12-23,ieu_lane,release run from a clean clone (900 MHz and 1.0 GHz),25.2,0,4.9,,0,3490.5,23259,09803bf
+044-release-2.1,2026-12-23,ieu,release run from a clean clone (900 MHz and 1.0 GHz),1.9,0,8.0,,0,5521.4,43724,09803bf

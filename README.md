@@ -15,29 +15,28 @@ with the bump landings.
 
 ## Release
 
-Release 2.0 (commit ab25e0e, run 035) is the released version. The head of main is not released: no release run (a
-`make signoff SIGNOFF_FLAGS=--release` on a clean clone) has been made of it.
+Release 2.1 (commit 09803bf, run 044) is the released version. One `make signoff SIGNOFF_FLAGS=--release` on a
+clean clone of that commit, with an empty build folder and nothing changed while it ran, gave SIGNOFF PASS for
+`ieu_lane` and `ieu_lane_1ghz` (28 checks each) and for `ieu` and `ieu_1ghz` (31 checks each) with the release bars,
+the lock and every recorded figure compared, and the floorplan check of the routed top, the hand-off views with
+their comparison, the lane views' comparison, the cluster clock figures, the reports, every own check at both grades
+and every failing twin passed (`runs/044-release-2.1.rst`). Its figures equal those of run 043, which the tables
+below give. The commits after 09803bf change documents and run records only.
 
-The head of main holds the power recovery of release 2.1 (the lane's sizing, tree and recovery stage, the top's ECO
+Release 2.1 holds the power recovery (the lane's sizing, tree and recovery stage, the top's ECO
 and the clock gate on the dispatch copies' copy of the repeater outputs), the clock gates on the flush-index copies
 and on the redirect, packet and configuration registers, `scan_en` free and timed in `shift` at both levels, and the
 lanes' clock offset timed on the flat cluster in the top's ECO, whose rounds read the output ports as the project's
 flat timing does (design review R5, W5, W6, R2, W1 and W4). No port changes its
 cycle behaviour: the locked testbench passes unchanged, and `make check-release-compare` co-simulates the cluster's
-RTL against release 2.0's. Its layout is that of run 043 (`runs/043-eco-output-reading.rst`): both levels built from
-an empty build folder (at 475a5fb, whose stages up to the top's routing are those of 1c5ccd2), the top's ECO and all
-after it at 1c5ccd2, and one `make signoff SIGNOFF_FLAGS=--record` in the working tree, which gave
-SIGNOFF PASS for `ieu_lane` and `ieu_lane_1ghz` (27 checks each) and for `ieu` and `ieu_1ghz` (30 checks each), with
-the lock compared; the run wrote its figures into `runs/signoff.csv`, so its record check did not apply. The
-floorplan check of the routed top, the hand-off views with their comparison, the lane views' comparison, the
-cluster clock figures, the reports, every own check at both grades and every failing twin passed in the same run.
+RTL against release 2.0's. Run 043 (`runs/043-eco-output-reading.rst`) recorded the figures in `runs/signoff.csv`
+that the release run compared.
 
-Release 1.1 is commit 3a309db (run 031) and release 1.0 is commit 2228d3e (run 027), both 900 MHz only. Release 2.0
-adds the 1.0 GHz grade. Each stays buildable from its commit.
+Release 2.0 is commit ab25e0e (run 035), the first with the 1.0 GHz grade. Release 1.1 is commit 3a309db (run 031) and release 1.0 is commit 2228d3e (run 027), both 900 MHz only. Each stays buildable from its commit.
 
 ## Targets and results
 
-The figures are those of run 043, on the layout of the head of main, at the specification's corners: setup at SS
+The figures are those of run 043, equal in release run 044, on the layout of release 2.1, at the specification's corners: setup at SS
 (0.63 V, 100 C) with 5% OCV and 30 ps of uncertainty, hold at FF with 10 ps, power and IR at TT. The lane's layout
 and sign-off figures equal runs 041 and 042's. Release 2.0's figures are in `runs/035-release-2.0.rst`. Records of every run
 are in `runs/`, the table in `runs/runs.csv` and the recorded sign-off figures in `runs/signoff.csv`.
@@ -101,8 +100,7 @@ release 2.1 (106.31 mW against 107.6 mW, 118.66 mW against 119.6 mW), and CI. Th
 testbench (`make check-flush-clock`, `check-lane-clock`, `check-lone-dispatch`, `check-rob-compare`,
 `check-release-compare`) pass in CI, each with a failing twin.
 
-Open: no release run has been made of the head of main, so release 2.0 stays the released version.
-`signoff/pending` is empty. Findings R1 to R6, P1 to P5, F1 to F3 and W1 to W6 have rows in
+Open: nothing; `signoff/pending` is empty. Findings R1 to R6, P1 to P5, F1 to F3 and W1 to W6 have rows in
 `doc/design_review.rst`, with the state of each.
 
 Weaknesses found along the way:
